@@ -244,6 +244,56 @@ proc size_drivers {} {
     }
 }
 
+# A tree net that is still over the slew limit with its driver at the
+# largest size is cut in two across the longer side of its loads' box. The
+# half away from the driver takes a copy of the driver on the same input net,
+# so both halves keep the depth of the tree.
+proc split_slow_nets {} {
+    set block [ord::get_db_block]
+    estimate_parasitics -placement
+    set split 0
+    foreach clock [all_clocks] {
+        set root [[$block findBTerm [get_full_name [get_property $clock sources]]] getNet]
+        foreach net [tree_nets $root] {
+            set driver [net_driver $net]
+            if {$driver eq "NULL" || [$driver findITerm A] eq "NULL" || [next_size [$driver getMaster]] ne "NULL"} {
+                continue
+            }
+            set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+            if {[llength $loads] < 4} {
+                continue
+            }
+            set slew 0.0
+            foreach iterm $loads {
+                set slew [expr {max($slew, [pin_slew $iterm])}]
+            }
+            if {$slew <= $::env(CTS_MAX_SLEW)} {
+                continue
+            }
+
+            set xs     [lmap pin $loads {lindex [pin_center $pin] 0}]
+            set ys     [lmap pin $loads {lindex [pin_center $pin] 1}]
+            set axis   [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+            set sorted [lmap entry [lsort -integer -index 1 [lmap pin $loads {list $pin [lindex [pin_center $pin] $axis]}]] {lindex $entry 0}]
+            set cut    [expr {[llength $sorted] / 2}]
+            set lower  [lrange $sorted 0 [expr {$cut - 1}]]
+            set upper  [lrange $sorted $cut end]
+            set origin [lindex [center [$driver getBBox]] $axis]
+            set middle [lindex [pin_center [lindex $sorted $cut]] $axis]
+            set far    [expr {$origin <= $middle ? $upper : $lower}]
+
+            incr ::split_count
+            set copy [hang_buffer $far [[$driver findITerm A] getNet] [$driver getMaster] clock_split_$::split_count]
+            place_at_center $copy $far
+            utl::info FLW 210 [format "%s split at %.1f ps, %d of %d loads to %s" [$net getName] $slew \
+                [llength $far] [llength $loads] [$copy getName]]
+            incr split
+        }
+    }
+    return $split
+}
+set split_count 0
+
 # A chain of delay buffers right before a pin, placed by its cell
 proc delay_pin {pin count {type CLOCK}} {
     set place [[$pin getInst] getLocation]
@@ -470,6 +520,9 @@ foreach entry $macro_pins {
 # built for them keeps its own slew.
 set_propagated_clock [all_clocks]
 size_drivers
+for {set pass 1} {$pass <= 2 && [split_slow_nets] > 0} {incr pass} {
+    size_drivers
+}
 
 # Clock gate clones and moved gates lengthen their enable nets
 estimate_parasitics -placement
@@ -607,6 +660,9 @@ for {set pass 1} {$pass <= $::env(CTS_BALANCE_PASSES)} {incr pass} {
 # A delay buffer drives the tree buffer or gate that it delays, and a weak one
 # before a large input is over the limit again
 size_drivers
+for {set pass 1} {$pass <= 2 && [split_slow_nets] > 0} {incr pass} {
+    size_drivers
+}
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -622,7 +678,9 @@ source flow/scan_reorder.tcl
 # Timing with the tree
 # ------------------------------------------------------------------------------
 # The port budgets count from the registers' mean arrival, which exists only
-# now, so the SDC is read again.
+# now, so the SDC is read again. The wires are estimated first, because the
+# reference register is picked on them, and again after the output loads.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(DESIGN_SDC)
 estimate_parasitics -placement

@@ -37,18 +37,6 @@ foreach macro $::env(KIT_MACROS) {
     read_liberty -corner $typical $::env(KIT_DIR)/lib/$macro.lib
 }
 
-set ::clock_tree_built 1
-read_sdc $::env(DESIGN_SDC)
-
-# The port budgets refer to the register nearest the mean clock arrival at all
-# loaded corners. With SS and FF loaded together that is another register than
-# sign-off picks at each corner alone, and port hold reads up to 28 ps worse
-# here (beat_data[18] D at SS: -10.5 ps here, +17.7 ps at sign-off). Port paths
-# are therefore cut for hold in this session, to avoid buffers on the link
-# inputs, and their hold is left to sign-off.
-set_false_path -hold -from [all_inputs -no_clocks]
-set_false_path -hold -to [all_outputs]
-
 source $::env(WIRE_RC_TCL)
 set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(ROUTE_CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(ROUTE_SIGNAL_LAYERS) $::env(ROUTE_LAYER_ADJUSTMENT)
@@ -130,7 +118,15 @@ proc figures {} {
         clock    $clock_pins]
 }
 
+# The port budgets pick their reference register by its clock arrival, so
+# the SDC follows the extracted wires, as in sign-off. The SPEF is read again
+# after it, because the timer ignores output loads set after the SPEF.
 extract_wires routed
+set ::clock_tree_built 1
+read_sdc $::env(DESIGN_SDC)
+foreach scene [list ss ff $typical] {
+    read_spef -corner $scene $out/routed.spef
+}
 set before [figures]
 utl::info FLW 251 [format "routed: setup %.1f ps (total %.0f) at SS and %.1f ps at FF, hold %.1f ps at SS and %.1f ps at FF, %d slew and %d capacitance violations, %d clock pins over %s ps at %s" \
     {*}[dict values $before] $::env(CLOCKS_SLEW_LIMIT_PS) $::env(CLOCKS_SLEW_CORNER)]

@@ -20,7 +20,9 @@ define_corners ss ff
 read_flow_libraries SS $::env(BACKEND_VTS) ss
 read_flow_libraries FF $::env(BACKEND_VTS) ff
 
-set ::clock_tree_built 1
+# The port budgets pick their reference register by its clock arrival, so
+# the SDC is read for clocks alone until the wires have parasitics.
+set ::clock_tree_built 0
 read_sdc $::env(DESIGN_SDC)
 
 source $::env(WIRE_RC_TCL)
@@ -58,6 +60,13 @@ tee -file $out/global_route.rpt -variable route_log [list \
     global_route -allow_congestion -verbose \
         -congestion_iterations $::env(ROUTE_ITERATIONS) \
         -congestion_report_file $out/congestion.rpt]
+estimate_parasitics -global_routing
+
+# Read on placement estimates, the reference register of run route_3 sat
+# 5 ps later at FF than sign-off's, and FF hold on the link inputs read
+# 5 ps better than at sign-off (beat_data[64] D, +0.8 against -4.4 ps).
+set ::clock_tree_built 1
+read_sdc $::env(DESIGN_SDC)
 estimate_parasitics -global_routing
 
 utl::info FLW 220 [format "at global route: setup %.1f ps (total %.0f) at SS, hold %.1f ps at SS, %.1f ps at FF" \
