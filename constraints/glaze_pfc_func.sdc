@@ -49,7 +49,7 @@ foreach macro {fakeram_256x64 fakeram7_64x28 fakeregfile_32x46} {
 # Drivers and loads
 # ------------------------------------------------------------------------------
 # Hand-off timing models are written without drivers, because the model
-# would count the clock port's driver into every arc
+# would count the clock port's driver into every arc.
 if {![info exists ::timing_view] || !$::timing_view} {
     set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 }

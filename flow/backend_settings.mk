@@ -89,14 +89,14 @@ export ROUTE_CLOCK_NDR_SPACING = 2
 export DROUTE_GATE_SETUP_PS   = -50
 export DROUTE_END_ITERATION   = 40
 
-# Detailed routing runs alone, so it takes twelve threads
+# Detailed routing runs alone, so it takes twelve threads.
 export DROUTE_THREADS         = 12
 
 # ------------------------------------------------------------------------------
 # Final database and GDS
 # ------------------------------------------------------------------------------
 # The filler must match the threshold implant of its neighbours (DPL-0050),
-# so both flavours are given
+# so both flavours are given.
 FINAL_FILL_MASTERS      = DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5
 export FINAL_FILL_CELLS = $(foreach vt,L SL,$(FINAL_FILL_MASTERS:%=%_ASAP7_75t_$(vt)))
 export FINAL_PHYSICAL   = TAPCELL* DECAP* FILLER*

@@ -132,8 +132,9 @@ proc net_registers {net} {
     return [list $registers $leaf]
 }
 
-# Groups of registers that one pin can delay, as {pin registers}: the
-# registers of a leaf net, with the input of that net's buffer or clock gate
+# Groups of registers that one pin can delay, each as {pin registers}. A group
+# holds the registers of one leaf net, and its pin is the input of the buffer
+# or clock gate that drives that net.
 proc leaf_groups {root} {
     set groups {}
     foreach net [tree_nets $root] {
@@ -658,7 +659,7 @@ for {set pass 1} {$pass <= $::env(CTS_BALANCE_PASSES)} {incr pass} {
 }
 
 # A delay buffer drives the tree buffer or gate that it delays, and a weak one
-# before a large input is over the limit again
+# before a large input is over the limit again.
 size_drivers
 for {set pass 1} {$pass <= 2 && [split_slow_nets] > 0} {incr pass} {
     size_drivers
@@ -698,6 +699,7 @@ utl::info FLW 203 [format "before repair: setup %.1f ps (total %.0f) at SS, hold
 # Repair at both corners
 # ------------------------------------------------------------------------------
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
+
 # Most SI hops between leaves need a hold buffer, which brings repair close
 # to its default cap of 20% more instances, so the cap is raised.
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent $::env(BACKEND_HOLD_BUFFER_PCT)
@@ -714,7 +716,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     set added 0
 
     # The paths go stale with any other timing query or edit, so they are
-    # read out first
+    # read out first.
     set endpoints {}
     foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
                       -slack_max $::env(CTS_HOLD_MARGIN)] {

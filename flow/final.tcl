@@ -14,10 +14,11 @@ set block [ord::get_db_block]
 # ------------------------------------------------------------------------------
 # Filler
 # ------------------------------------------------------------------------------
-# Every row is filled so that each n-well reaches a tap
+# Every row is filled so that each n-well reaches a tap.
 filler_placement $::env(FINAL_FILL_CELLS)
 check_placement -verbose -report_file_name $out/check_placement.rpt
 
+# Supply connections
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -31,7 +32,7 @@ foreach net {VDD VSS} {
 write_db  $out/$design.odb
 write_def $out/$design.def
 
-# The netlist leaves out taps, decap and filler, which have no function
+# The netlist leaves out taps, decap and filler, which have no function.
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {

@@ -60,7 +60,7 @@ foreach inst [$block getInsts] {
 # so the starting utilization counts the twins.
 set scan_area [expr {$flops * [um [expr {[$twin getWidth] - [$flop getWidth]}]] * [um [$flop getHeight]]}]
 
-# The outline was frozen with the RTL and is no longer sized from the netlist
+# The outline was frozen with the RTL and is no longer sized from the netlist.
 lassign $::env(FLOORPLAN_DIE_SIZE) die_width die_height
 set margin      $::env(FLOORPLAN_CORE_MARGIN)
 set core_width  [expr {$die_width - 2 * $margin}]

@@ -55,7 +55,7 @@ assign_ndr -ndr clock_spacing -all_clocks
 # ------------------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------------------
-# tee runs its command as a list without substitution, so it is built here
+# tee runs its command as a list without substitution, so it is built here.
 tee -file $out/global_route.rpt -variable route_log [list \
     global_route -allow_congestion -verbose \
         -congestion_iterations $::env(ROUTE_ITERATIONS) \

@@ -19,7 +19,7 @@ gui::set_display_controls "Nets/Clock" visible true
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
 
-# Without an area the offscreen window has no size and nothing is drawn
+# Without an area the offscreen window has no size and nothing is drawn.
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 save_image -width $::env(FINAL_PICTURE_WIDTH) \

@@ -154,7 +154,7 @@ proc trace_chain {chain limit} {
     set block [ord::get_db_block]
     set driver [driver_pin [[$block findBTerm "scan_out\[$chain\]"] getNet]]
 
-    # The stitch puts a buffer between the output gate and its port
+    # The stitch puts a buffer between the output gate and its port.
     if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq $::env(STITCH_PORT_BUFFER)} {
         set driver [driver_pin [[[$driver getInst] findITerm A] getNet]]
     }
@@ -591,7 +591,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
             set y $unit_y([lindex $path end])
         }
 
-        # A first stage takes SI from a flop of its own clock where it can
+        # A first stage takes SI from a flop of its own clock where it can.
         if {$unit_no_start([lindex $group 0]) && ![trade_place group 0 1]} {
             utl::warn FLW 159 "first stage [[lindex $unit_members([lindex $group 0]) 0] getName] takes SI from outside its clock on chain $chain"
         }

@@ -753,7 +753,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     place_between $buffer $pin_x(scan_in,$chain) $pin_y(scan_in,$chain)
 }
 
-# The enable tree starts at the buffer that placement put on the port
+# The enable tree starts at the buffer that placement put on the port.
 set enable_root $enable_net
 foreach iterm [$enable_net getITerms] {
     set master [[$iterm getInst] getMaster]
@@ -778,7 +778,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 [$gate_buffer findITerm Y] connect $gate_net
 place_between $gate_buffer [expr {$sum_x / $chains}] [expr {$sum_y / $chains}]
 
-# Each output gate drives its port through a buffer of its own
+# Each output gate drives its port through a buffer of its own.
 for {set chain 0} {$chain < $chains} {incr chain} {
     set gate  [$block findInst "scan_out_gate_$chain"]
     set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
@@ -798,7 +798,7 @@ utl::info FLW 133 "$chains scan_in and scan_out buffers, scan_out gates fed from
 # ------------------------------------------------------------------------------
 # Checkpoint
 # ------------------------------------------------------------------------------
-# Taps and other cells without signal pins stay out of the netlist
+# Taps and other cells without signal pins stay out of the netlist.
 set physical {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]

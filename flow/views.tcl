@@ -100,7 +100,7 @@ if {$corner ne [lindex $corners 0]} {
 # ------------------------------------------------------------------------------
 write_abstract_lef -bloat_occupied_layers $out/$design.lef
 
-# Taps, decap and filler have no function and no Liberty view
+# Taps, decap and filler have no function and no Liberty view.
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {

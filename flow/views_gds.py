@@ -10,7 +10,7 @@ import pya
 
 
 # A failure prints its message and exits with 1, because KLayout ends with
-# status 0 on sys.exit with a message
+# status 0 on sys.exit with a message.
 def fail(message):
     print(f"views_gds: {message}", file=sys.stderr)
     sys.exit(1)

@@ -5,7 +5,7 @@
 
 include flow/backend_settings.mk
 
-# Each session's standard output is its log, since Tcl errors appear only there
+# Each session's standard output is its log, since Tcl errors appear only there.
 BACKEND_OPENROAD := openroad -no_init -exit -threads $(BACKEND_THREADS)
 BACKEND_HASH     := scripts/stage_hash.sh
 BACKEND_SDC       = $(DESIGN_SDC) $(BACKEND_SHIFT_SDC)
@@ -75,7 +75,7 @@ $(BUILD)/final/glaze_pfc.odb: $(BUILD)/final/inputs.sha
 	$(BACKEND_OPENROAD) flow/final.tcl > $(@D)/final.log 2>&1
 	$(final_stream) > $(@D)/stream_gds.log
 
-# The picture is committed, so only this target writes it
+# The picture is committed, so only this target writes it.
 picture: $(BUILD)/final/glaze_pfc.odb
 	rm -f $(FINAL_PICTURE)
 	QT_QPA_PLATFORM=offscreen $(BACKEND_OPENROAD) -gui flow/layout_picture.tcl > $(BUILD)/final/picture.log 2>&1

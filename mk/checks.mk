@@ -8,7 +8,7 @@ GATING_MIN_PERCENT ?= 90
 XCHECK_OUT         := $(BUILD)/xcheck
 XCHECK_CYCLES      ?= 1000
 
-# An empty list reaches the script, which then fails
+# An empty list reaches the script, which then fails.
 CHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2> /dev/null)
 
 # ------------------------------------------------------------------------------

@@ -7,11 +7,11 @@
 # ECO settings
 # ------------------------------------------------------------------------------
 # Hold margin in ps over the SDC's uncertainty. The stage's own extraction
-# reads the same hold as sign-off's on the routed database (FF, D pin of
-# u_rsp_queue.g_entry[2].entry[408]: -3.37 ps here, -3.366 ps at sign-off), so
-# the margin covers only the nets that are routed again, whose new wires
-# repair cannot see. Sign-off's FF report holds 74 endpoints under 2 ps, and
-# 298 under 5 ps.
+# reads the same hold as sign-off on the routed database. At FF the D pin of
+# u_rsp_queue.g_entry[2].entry[408] reads -3.37 ps here and -3.366 ps at
+# sign-off. The margin therefore covers only the nets that are routed again,
+# whose new wires repair cannot see. Sign-off's FF report holds 74 endpoints
+# under 2 ps, and 298 under 5 ps.
 export ECO_HOLD_MARGIN       = 2
 export ECO_SETUP_MARGIN      = 0
 export ECO_SETUP_PASSES      = 3
@@ -19,7 +19,7 @@ export ECO_SLEW_MARGIN       = 0
 export ECO_CAP_MARGIN        = 0
 
 # A clock net driver is tried up to two sizes larger and kept only for a gain
-# in ps at its worst pin
+# in ps at its worst pin.
 export ECO_CLOCK_STEPS       = 2
 export ECO_CLOCK_MIN_GAIN    = 2
 
@@ -28,7 +28,8 @@ export ECO_CLOCK_MIN_GAIN    = 2
 # this have lost their wires, as in the first ECO, which routed 4,612 again.
 export ECO_MAX_REROUTED_NETS = 1000
 
-# Detailed routing needs the machine to itself, see the note in the script
+# The router visits the whole block however few nets changed, so detailed
+# routing needs the machine to itself.
 export ECO_DROUTE_THREADS    = 8
 export ECO_END_ITERATION     = 20
 

@@ -44,7 +44,7 @@ $(MODEL_OUT)/%.c: $(MODEL_DIR)/%.m
 	@mkdir -p $(@D)
 	$(RUMUR) --quiet --threads $(MODEL_THREADS) --output $@ $<
 
-# Variants run on one thread, so that the trace is the same on every run
+# Variants run on one thread, so that the trace is the same on every run.
 $(MODEL_OUT)/%.c: $(MODEL_OUT)/%.m
 	$(RUMUR) --quiet --threads 1 --output $@ $<
 

@@ -42,7 +42,7 @@ $(VIEWS_DIR)/inputs.sha: $(BUILD)/final/glaze_pfc.odb $(BUILD)/kit/manifest.sha 
 	    $(BACKEND_SDC) $(VIEWS_CHECKS) -- $(call backend_settings,BACKEND_THREADS BACKEND_VTS VIEWS_% \
 	    KIT_CORNERS KIT_CELL_GROUPS FINAL_PHYSICAL FLOORPLAN_DIE_SIZE $(BACKEND_COMMON))
 
-# The manifest is written only once every view has been read back
+# The manifest is written only once every view has been read back.
 $(VIEWS_DIR)/manifest.sha: $(VIEWS_DIR)/inputs.sha
 	@rm -f $@ $(@D)/*.{gds,lef,lib,spef,v,sdc}
 	@for corner in $(VIEWS_TIMING_CORNERS); do \

@@ -18,7 +18,7 @@ module glaze_data_array
   output logic [LINE_BITS-1:0]      slice_data
 );
 
-  // Bank k holds bytes 8k to 8k+7 of every line
+  // Bank k holds bytes 8k to 8k+7 of every line.
   for (genvar k = 0; k < DATA_BANKS; k++) begin : g_bank
     logic [BANK_BITS-1:0] read_data;
     logic [BANK_BITS-1:0] slice;

@@ -24,7 +24,7 @@ module glaze_reset_sync (
     end
   end
 
-  // Test mode hands the reset pin straight to the tester
+  // Test mode hands the reset pin straight to the tester.
   assign rst_sync_n = test_mode ? rst_n : second_stage;
 
 endmodule

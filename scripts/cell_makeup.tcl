@@ -3,8 +3,8 @@
 # Standard cells of a database by origin
 # ==============================================================================
 
-# MAKEUP_ODB names the database. Cells are told apart by master and by the
-# instance names that each tool gives the cells that it adds.
+# Cells are told apart by master and by the instance names that each tool
+# gives the cells that it adds.
 read_db $::env(MAKEUP_ODB)
 set block [ord::get_db_block]
 
@@ -20,7 +20,7 @@ set classes {
     repair         {name {rebuffer* split* wire* max_cap* max_length* gain* clone* load_slew* place* *_split*}}
 }
 
-# Buffers and inverters of the clock trees drive a clock net
+# Buffers and inverters of the clock trees drive a clock net.
 proc drives_clock {inst} {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]

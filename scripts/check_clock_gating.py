@@ -302,7 +302,7 @@ def measure(module):
         elif FLOP_CELL.match(cell):
             if "CLK" not in pins:
                 raise NetlistError(f"line {line}: {cell} {name} has no CLK connection")
-            # Mapped flops keep their register name on the output net
+            # Mapped flops keep their register name on the output net.
             label = name
             output = pins.get("Q") or pins.get("QN")
             if "." not in name and output:
@@ -315,7 +315,7 @@ def measure(module):
         elif BUFFER_CELL.match(cell) and set(pins) == {"A", "Y"}:
             buffer_inputs[single_bit(cell, name, "Y", pins["Y"])] = single_bit(cell, name, "A", pins["A"])
 
-    # Clock buffers and inverters between a gate and its flops are followed
+    # Clock buffers and inverters between a gate and its flops are followed.
     def gated(net):
         for _ in range(64):
             net = resolve(net)

@@ -3,10 +3,6 @@
 # Setup slack of named endpoints on one set of parasitics
 # ==============================================================================
 
-# CORRELATION_ODB         database to time
-# CORRELATION_PARASITICS  grt, rcx, or a SPEF file
-# CORRELATION_ENDPOINTS   file of endpoint pins, or empty for the worst ones
-# CORRELATION_OUT         tab-separated result, one endpoint a line
 source flow/libs.tcl
 
 set_thread_count $::env(BACKEND_THREADS)
@@ -29,7 +25,7 @@ switch -- $source {
         estimate_parasitics -global_routing
     }
     rcx {
-        # The extraction reaches the timer only through a SPEF
+        # The extraction reaches the timer only through a SPEF.
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $::env(VIEWS_RCX_RULES)
         set spef [file rootname $::env(CORRELATION_OUT)].spef
@@ -64,7 +60,8 @@ if {[llength $pins] == 0} {
 }
 
 set handle [open $::env(CORRELATION_OUT) w]
-# Slack comes in the SDC's unit, ps on this kit
+
+# Slack comes in the SDC's unit, ps on this kit.
 foreach name $pins {
     set pin [get_pins -quiet $name]
     if {[llength $pin] != 1} {

@@ -70,7 +70,7 @@ if ! iverilog -g2012 -o "$out/xcheck.vvp" -s xcheck_tb \
     fail "iverilog could not compile the design"
 fi
 
-# Constructs that Icarus reads only in part are reported, not failed
+# Constructs that Icarus reads only in part are reported, not failed.
 if [ -s "$out/compile.log" ]; then
     echo "xcheck: iverilog messages:"
     sed 's/^/  /' "$out/compile.log"

@@ -117,7 +117,7 @@
   endtask
 
   // ===========================================================================
-  // directed: model cases from tests/cases
+  // Model cases from tests/cases
   // ===========================================================================
 
   task automatic run_directed();
@@ -182,7 +182,7 @@
   endtask
 
   // ===========================================================================
-  // latency: uncontended hits
+  // Latency of uncontended hits
   // ===========================================================================
 
   task automatic run_latency();
@@ -234,7 +234,7 @@
   endtask
 
   // ===========================================================================
-  // workload: full-rate misses, then hits at one per cycle
+  // Full-rate misses, then hits at one per cycle
   // ===========================================================================
 
   task automatic run_workload();
@@ -309,7 +309,7 @@
   endtask
 
   // ===========================================================================
-  // fence: acquires against fills in every stage
+  // Acquires against fills in every stage
   // ===========================================================================
 
   task automatic run_fence();
@@ -465,7 +465,7 @@
   endtask
 
   // ===========================================================================
-  // backpressure: core_rsp_ready and link_rsp_ready held off
+  // core_rsp_ready and link_rsp_ready held off
   // ===========================================================================
 
   // Lines are returned back to back while core_rsp_ready is low, so every one
@@ -567,7 +567,7 @@
   endtask
 
   // ===========================================================================
-  // collide: requests that meet on one line or one entry
+  // Requests that meet on one line or entry
   // ===========================================================================
 
   task automatic run_collide();
@@ -714,7 +714,7 @@
   endtask
 
   // ===========================================================================
-  // reset_core: core resets in mid-traffic
+  // Core resets in mid-traffic
   // ===========================================================================
 
   task automatic core_reset_in_traffic(real low_ns, bit between_beats);
@@ -824,7 +824,7 @@
   endtask
 
   // ===========================================================================
-  // reset_apb: APB resets in mid-traffic and inside transfers
+  // APB resets in mid-traffic and in transfers
   // ===========================================================================
 
   task automatic expect_config_reset();
@@ -892,7 +892,7 @@
   endtask
 
   // ===========================================================================
-  // reset_both: core resets inside transfers, and both resets together
+  // Core resets in transfers, and both together
   // ===========================================================================
 
   task automatic run_reset_both();
@@ -966,7 +966,7 @@
   endtask
 
   // ===========================================================================
-  // apb: registers, counters and changes in mid-traffic
+  // Registers, counters and mid-traffic changes
   // ===========================================================================
 
   task automatic run_apb();
@@ -1114,7 +1114,7 @@
   endtask
 
   // ===========================================================================
-  // forward: forwards from fill buffers against an unbroken stream of hits
+  // Forwards against an unbroken stream of hits
   // ===========================================================================
 
   // The bound is that of Glaze-PFC interface, section 4. core_rsp_ready stays
@@ -1461,7 +1461,7 @@
   endtask
 
   // ===========================================================================
-  // stress: everything at random
+  // Random stress
   // ===========================================================================
 
   task automatic run_stress();

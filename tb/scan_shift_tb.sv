@@ -87,7 +87,7 @@ module scan_shift_tb;
     .test_mode        (test_mode)
   );
 
-  // Both clock ports share one source, so they stay in phase
+  // Both clock ports share one source, so they stay in phase.
   always #(PERIOD_NS / 2) clock = ~clock;
 
   // ---------------------------------------------------------------------------
@@ -125,7 +125,7 @@ module scan_shift_tb;
       seed = 1;
 
     for (int chain = 0; chain < CHAINS; chain++) begin
-      // Icarus takes only a plain variable here, never an array word
+      // Icarus takes only a plain variable here, never an array word.
       key = $sformatf("length%0d=%%d", chain);
       if (!$value$plusargs(key, value) || value < 1) begin
         $display("SHIFT FAIL no length for chain %0d", chain);
@@ -146,7 +146,7 @@ module scan_shift_tb;
       check_state[chain] = drive_state[chain];
     end
 
-    // The pattern after the fill is twice the longest chain
+    // The pattern after the fill is twice the longest chain.
     if (!$value$plusargs("edges=%d", edges))
       edges = 3 * longest;
 

@@ -63,7 +63,7 @@ module xcheck_tb;
   logic                       scan_en          = 1'b0;
   logic                       test_mode        = 1'b0;
 
-  // New ports of the top fail the compile here, so the list below stays whole
+  // New ports of the top fail the compile here, so the list below stays whole.
   glaze_pfc u_dut (.*);
 
   // ===========================================================================
@@ -104,7 +104,7 @@ module xcheck_tb;
     end
   endtask
 
-  // Armed a few edges after each reset pin rises, so the synchronizers have released
+  // Armed a few edges after each reset pin rises, so the synchronizers have released.
   initial begin
     wait (rst_n === 1'b1);
     repeat (SETTLE_CYCLES) @(posedge clk);

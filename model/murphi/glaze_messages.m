@@ -338,7 +338,7 @@ begin
   undefine beat_tag;
 end;
 
--- Versions wrap, so half the range counts as newer and half as older
+-- Versions wrap, so half the range counts as newer and half as older.
 function not_older(v : version_t; needed : version_t) : boolean;
 begin
   return (v + VERSIONS - needed) % VERSIONS < VERSIONS / 2;

@@ -157,7 +157,7 @@ var
   fences    : version_t;
 
 -- -----------------------------------------------------------------------------
--- Small helpers
+-- Common procedures
 -- -----------------------------------------------------------------------------
 
 procedure empty_slot(var slot : slot_t);
@@ -246,14 +246,14 @@ begin
   return e.state != FREE & !e.discard;
 end;
 
--- A fill buffer is matched until its fill slot leaves P3
+-- A fill buffer is matched until its fill slot leaves P3.
 function matched_fill(f : fill_rec_t) : boolean;
 begin
   return (f.state = READY | f.state = IN_P1 | f.state = IN_P2 | f.state = IN_P3)
        & !f.discard;
 end;
 
--- The waiter list closes after the fill slot's P2
+-- The waiter list closes after the fill slot's P2.
 function open_list(f : fill_rec_t) : boolean;
 begin
   return f.state = READY | f.state = IN_P1 | f.state = IN_P2;
@@ -305,7 +305,7 @@ begin
   end;
 end;
 
--- A fence in P1 waits until P2 and P3 are empty
+-- A fence in P1 waits until P2 and P3 are empty.
 function p1_stalled(b : block_t) : boolean;
 begin
   return b.p1.kind = FENCE & (b.p2.kind != NO_SLOT | b.p3.kind != NO_SLOT);
@@ -329,7 +329,7 @@ begin
   return b.lru;
 end;
 
--- Versions wrap, so half the range counts as newer and half as older
+-- Versions wrap, so half the range counts as newer and half as older.
 function not_older(v : version_t; needed : version_t) : boolean;
 begin
   return (v + VERSIONS - needed) % VERSIONS < VERSIONS / 2;

@@ -14,7 +14,7 @@ module fakeram7_64x28 (
 
   logic [27:0] memory [0:63];
 
-  // Unknown controls give unknown read data and leave the array as it is
+  // Unknown controls give unknown read data and leave the array as it is.
   always_ff @(posedge clk) begin
     if ($isunknown(ce_in) || (ce_in && $isunknown({we_in, addr_in}))) begin
       rd_out <= 'x;

@@ -14,7 +14,7 @@ module fakeram_256x64 (
 
   logic [63:0] memory [0:255];
 
-  // Unknown controls give unknown read data and leave the array as it is
+  // Unknown controls give unknown read data and leave the array as it is.
   always_ff @(posedge clk) begin
     if ($isunknown(ce_in) || (ce_in && $isunknown({we_in, addr_in}))) begin
       rd_out <= 'x;
