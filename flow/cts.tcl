@@ -248,7 +248,9 @@ proc size_drivers {} {
 # A tree net that is still over the slew limit with its driver at the
 # largest size is cut in two across the longer side of its loads' box. The
 # half away from the driver takes a copy of the driver on the same input net,
-# so both halves keep the depth of the tree.
+# so both halves keep the depth of the tree. The copy stands beside the
+# driver, because placed among its loads it lengthened the input net, whose
+# driver was at the largest size too (78.4 ps at SS).
 proc split_slow_nets {} {
     set block [ord::get_db_block]
     estimate_parasitics -placement
@@ -285,7 +287,8 @@ proc split_slow_nets {} {
 
             incr ::split_count
             set copy [hang_buffer $far [[$driver findITerm A] getNet] [$driver getMaster] clock_split_$::split_count]
-            place_at_center $copy $far
+            $copy setLocation {*}[$driver getLocation]
+            $copy setPlacementStatus PLACED
             utl::info FLW 210 [format "%s split at %.1f ps, %d of %d loads to %s" [$net getName] $slew \
                 [llength $far] [llength $loads] [$copy getName]]
             incr split

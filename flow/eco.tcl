@@ -296,7 +296,12 @@ foreach {driver master} $choices {
 # Sign-off holds every pin to the library's own limits. Setup repair only
 # resizes cells, so that no new net crosses the routed block. The new cells
 # are timed without wires (EST-0027) until they are routed.
+# The functional SDC holds scan_en at 0, which hides its tree from the slew
+# repair, as at the global route. signoff_3 found two of its clock gate test
+# enables over the limit (320.9 ps at SS), which this stage had not seen.
+unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
 
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes $::env(ECO_SETUP_PASSES) \
     -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal

@@ -29,8 +29,9 @@ export ECO_CLOCK_MIN_GAIN    = 2
 export ECO_MAX_REROUTED_NETS = 1000
 
 # The router visits the whole block however few nets changed, so detailed
-# routing needs the machine to itself.
-export ECO_DROUTE_THREADS    = 8
+# routing takes the route stage's thread count and needs the machine to
+# itself.
+export ECO_DROUTE_THREADS    = $(DROUTE_THREADS)
 export ECO_END_ITERATION     = 20
 
 # The routed database, or a copy of one named on the command line
@@ -43,7 +44,7 @@ export ECO_INPUT
 $(BUILD)/eco/inputs.sha: $(ECO_INPUT) $(BUILD)/kit/manifest.sha FORCE
 	@$(BACKEND_HASH) $@ $(filter-out FORCE,$^) flow/eco.tcl flow/libs.tcl flow/reports.tcl $(BACKEND_SDC) \
 	    -- $(call backend_settings,BACKEND_% ECO_% ROUTE_SIGNAL_LAYERS ROUTE_CLOCK_LAYERS ROUTE_LAYER_ADJUSTMENT \
-	       CLOCKS_SLEW_% VIEWS_RCX_RULES PLACE_PATH_COUNT $(BACKEND_COMMON))
+	       CLOCKS_SLEW_% VIEWS_RCX_RULES PLACE_PATH_COUNT SCAN_ENABLE $(BACKEND_COMMON))
 
 $(BUILD)/eco/glaze_pfc.odb: $(BUILD)/eco/inputs.sha
 	@mkdir -p $(@D)
