@@ -6,14 +6,13 @@
 # ------------------------------------------------------------------------------
 # ECO settings
 # ------------------------------------------------------------------------------
-# Hold margin in ps over the SDC's uncertainty. The stage's own extraction
+# Margins in ps over the SDC's uncertainties. The stage's own extraction
 # reads the same hold as sign-off on the routed database. At FF the D pin of
 # u_rsp_queue.g_entry[2].entry[408] reads -3.37 ps here and -3.366 ps at
-# sign-off. The margin therefore covers only the nets that are routed again,
-# whose new wires repair cannot see. Sign-off's FF report holds 74 endpoints
-# under 2 ps, and 298 under 5 ps.
-export ECO_HOLD_MARGIN       = 2
-export ECO_SETUP_MARGIN      = 0
+# sign-off. The margins cover the change of wires, because the whole block is
+# routed again after the repair.
+export ECO_HOLD_MARGIN       = 4
+export ECO_SETUP_MARGIN      = 5
 export ECO_SETUP_PASSES      = 3
 export ECO_SLEW_MARGIN       = 0
 export ECO_CAP_MARGIN        = 0
@@ -28,9 +27,8 @@ export ECO_CLOCK_MIN_GAIN    = 2
 # this have lost their wires, as in the first ECO, which routed 4,612 again.
 export ECO_MAX_REROUTED_NETS = 1000
 
-# The router visits the whole block however few nets changed, so detailed
-# routing takes the route stage's thread count and needs the machine to
-# itself.
+# The whole block is routed again, so detailed routing takes the route
+# stage's thread count and needs the machine to itself.
 export ECO_DROUTE_THREADS    = $(DROUTE_THREADS)
 export ECO_END_ITERATION     = 20
 
