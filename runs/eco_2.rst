@@ -1,6 +1,6 @@
-==================================================
+===================================================
 Run eco_2: the ECO stage on the database of route_1
-==================================================
+===================================================
 
 1 Run
 =====

@@ -1,6 +1,6 @@
-=========================================================
+===========================================================
 Run route_2: clock tree with re-ordered chains, and routing
-=========================================================
+===========================================================
 
 1 Run
 =====

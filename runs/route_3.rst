@@ -1,6 +1,6 @@
-=====================================================
+=======================================================
 Run route_3: the cts_3 tree with the fixes of signoff_2
-=====================================================
+=======================================================
 
 1 Run
 =====
