@@ -37,13 +37,16 @@ standard-cell area, without taps and macros.
    signoff_2     sign-off        -75.2     -85         +1.9        0         0      11,488
    route_3       detailed route  -0.8      -1          +2.5        0         0      10,813
    signoff_3     sign-off        -33.1     -33         -4.4        0         0      10,813
+   eco_3         stopped         --        --          --          --        --     --
+   cts_4         global route    -0.4      -1          +4.3        0         --     10,820
    ============  ==============  ========  ==========  ==========  ========  =====  ==========
 
 A dash marks a figure that the run did not produce. The WNS of place_1 is the
 last value of ``repair_timing`` on the placement estimate, cts_2 is read on
-placement estimates with the tree built, and place, route and cts_3 runs on
-the parasitics of the global route. signoff_1 to signoff_3 are read by the
+placement estimates with the tree built, and place, route, cts_3 and cts_4
+runs on the parasitics of the global route. signoff_1 to signoff_3 are read by the
 sign-off command on extracted parasitics, where hold is the worst of SS and FF.
 The DRC column gives the router's violation count. ``runs/signoff.csv`` holds
 the figures of signoff_3 as ``signoff run --record`` wrote them. eco_2 ran on
-the database of route_1 and was stopped in its detailed route.
+the database of route_1 and was stopped in its detailed route, and eco_3 on
+that of route_3 ended in a crash of the router.
