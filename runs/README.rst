@@ -39,6 +39,7 @@ standard-cell area, without taps and macros.
    signoff_3     sign-off        -33.1     -33         -4.4        0         0      10,813
    eco_3         stopped         --        --          --          --        --     --
    cts_4         global route    -0.4      -1          +4.3        0         --     10,820
+   eco_4         ECO             +4.7      0           +3.7        --        0      10,815
    ============  ==============  ========  ==========  ==========  ========  =====  ==========
 
 A dash marks a figure that the run did not produce. The WNS of place_1 is the
@@ -49,4 +50,5 @@ sign-off command on extracted parasitics, where hold is the worst of SS and FF.
 The DRC column gives the router's violation count. ``runs/signoff.csv`` holds
 the figures of signoff_3 as ``signoff run --record`` wrote them. eco_2 ran on
 the database of route_1 and was stopped in its detailed route, and eco_3 on
-that of route_3 ended in a crash of the router.
+that of route_3 ended in a crash of the router. eco_4 is read by the stage's
+own extraction after it routed the whole block again.
