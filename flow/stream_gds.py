@@ -4,6 +4,7 @@
 # ==============================================================================
 
 import os
+import re
 import sys
 
 import pya
@@ -53,8 +54,91 @@ config.lef_files = lef_files
 config.read_lef_with_def = False
 options.lefdef_config = config
 
+# The router ends some wires in a stub of a few nanometres with no
+# extension. The DEF reader joins such a stub into its path, which then ends
+# at the stub, and drops the half-width extension that the database gives
+# the wire before it (run signoff_4). Each stub lies inside that extension,
+# so it is left out of the DEF that is read, and the wire keeps its own end.
+STUB_DBU = 8
+
+
+def point_of(token, last):
+    values = token.strip("()").split()
+    x = last[0] if values[0] == "*" else int(values[0])
+    y = last[1] if values[1] == "*" else int(values[1])
+    return x, y, len(values) == 3 and values[2] == "0"
+
+
+def without_stubs(segment):
+    tokens = re.findall(r"\([^)]*\)|\S+", segment)
+    if not tokens or not re.fullmatch(r"M\d", tokens[0]) or "RECT" in tokens or "VIRTUAL" in tokens:
+        return segment.strip(), 0
+    layer = tokens[0]
+    last = (0, 0, False)
+    resolved = {}
+    removed = 0
+    for index, token in enumerate(tokens):
+        via = re.fullmatch(r"VIA(\d)(\d)", token)
+        if via:
+            lower, upper = f"M{via.group(1)}", f"M{via.group(2)}"
+            layer = upper if layer == lower else lower
+            continue
+        if not token.startswith("("):
+            continue
+        last = point_of(token, last)
+        resolved[index] = last
+        if index - 1 not in resolved:
+            continue
+        x0, y0, begins = resolved[index - 1]
+        x1, y1, ends = last
+        if abs(x1 - x0) + abs(y1 - y0) > STUB_DBU:
+            continue
+
+        # Stub at the start of the path
+        if begins and not ends and index - 1 == 1:
+            tokens[index - 1] = ""
+            tokens[index] = f"( {x1} {y1} )"
+            removed += 1
+
+        # Stub at the end of the path, or before a via
+        elif ends and not begins and index == len(tokens) - 1:
+            tokens[index] = ""
+            removed += 1
+        elif ends and not begins:
+            tokens[index] = f"NEW {layer} ( {x1} {y1} )"
+            removed += 1
+
+        # Stub after a via, whose wire goes on from its far end
+        elif begins and not ends:
+            tokens[index] = f"{token} NEW {layer} ( {x1} {y1} )"
+            removed += 1
+    return " ".join(token for token in tokens if token), removed
+
+
+def_text = open(inputs["def_file"]).read()
+nets_start = def_text.index("\nNETS ")
+nets_end = def_text.index("\nEND NETS", nets_start)
+statements = def_text[nets_start:nets_end].split(";")
+stubs = 0
+for number, statement in enumerate(statements):
+    if statement.count("+ ROUTED") != 1:
+        continue
+    head, routing = statement.split("+ ROUTED", 1)
+    if "+" in routing:
+        continue
+    segments = []
+    for segment in re.split(r"\s+NEW\s+", routing.strip()):
+        segment, removed = without_stubs(segment)
+        segments.append(segment)
+        stubs += removed
+    statements[number] = head + "+ ROUTED " + "\n      NEW ".join(segments) + " "
+stub_def = inputs["gds_file"] + ".def"
+with open(stub_def, "w") as handle:
+    handle.write(def_text[:nets_start] + ";".join(statements) + def_text[nets_end:])
+print(f"stream_gds: {stubs} wire end stubs of at most {STUB_DBU} database units left out")
+
 layout = pya.Layout()
-layout.read(inputs["def_file"], options)
+layout.read(stub_def, options)
 top_cell = layout.cell(inputs["top"])
 if top_cell is None:
     fail(f"stream_gds: no cell {inputs['top']} in {inputs['def_file']}")
