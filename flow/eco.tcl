@@ -422,8 +422,16 @@ set violations [drt::detailed_route_num_drvs]
 set_thread_count $::env(BACKEND_THREADS)
 
 # ------------------------------------------------------------------------------
-# Reports and checkpoint
+# Checkpoint and reports
 # ------------------------------------------------------------------------------
+# Extraction drops the router's patch wires from the database, which left
+# run signoff_4 with 21,221 minimum-area markers on M2, so the database is
+# written first.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+write_db $out/$design.odb
+
 extract_wires eco
 set after [figures]
 report_flow_timing $out
@@ -453,12 +461,6 @@ utl::info FLW 258 [format "setup %.1f to %.1f ps at SS, hold %.1f to %.1f ps at 
     [dict get $before setup_ss] [dict get $after setup_ss] [dict get $before hold_ss] [dict get $after hold_ss] \
     [dict get $before hold_ff] [dict get $after hold_ff] [dict get $before slew] [dict get $after slew] \
     $::env(CLOCKS_SLEW_LIMIT_PS) [dict get $before clock] [dict get $after clock] $violations]
-
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-
-write_db $out/$design.odb
 
 # As in the route stage, violations that the router leaves go to sign-off's
 # routing check rather than stopping the flow.
