@@ -9,27 +9,34 @@ accelerator carries eight of them, one per scale-up port. The cores abut its
 west edge, the link layer its east edge, and the APB, test, clock and reset
 pins sit on its south edge.
 
-The figures in these notes come from sign-off run signoff_2 at commit cd1bf69,
-made on the routed database of run route_2, and from the hand-off views built
-from that database. The block is not signed off. signoff_2 ended in SIGNOFF
-FAIL with the open items below:
+The figures in these notes come from sign-off run signoff_4 of release 1.0,
+which ``make signoff`` made from a clean checkout at commit 4ed0317, and from
+the hand-off views built from its final database. The run went through the
+clock tree of run cts_4, the detailed route of run route_4 and the ECO stage
+of run eco_5. The block is not signed off. signoff_4 ended in SIGNOFF FAIL,
+with the routing, DRC, LVS, slack and electrical checks failed, and the open
+items below:
 
-- setup at SS misses by 75.2 ps at 4 endpoints, all on the beat line register
-  of the OLT (``beat_entry_line``)
-- 24 pins exceed the slew limit at SS, at the test enables of clock gates at
-  the end of long ``scan_en`` branches
-- the 16 ``scan_out`` ports are driven by their gates with no buffer between
-- the project's own clock report finds 3 clock tree pins over 60 ps at TT
-  (worst 70.0 ps)
+- sign-off's routing check finds 34,734 rule violations in the final
+  database, most of them minimum area on M2 to M6 and corner spacing on M2 to
+  M6, although the router reported none in route_4 and eco_5. Sign-off notes
+  that no wire of the database has a patch and that ``extract_parasitics``
+  drops them.
+- sign-off's DRC finds 19,677 markers in rules that stock blocks do not break
+  (V1 enclosure by M2, corner spacing on M2 and M3 and between V1 cuts), on
+  69 of the 345 windows of the die
+- 14 wires, vias or pins of the database are missing from the GDS, which
+  fails both the DRC and the LVS check
+- the slack and electrical checks fail only on three rows of the pending list
+  (setup at SS, hold at FF and slew) under which nothing fails any more
 
-Hold is met at every corner. A later run, signoff_3 at commit 96cfc61, took
-the clock tree of run cts_3, a buffer at each ``scan_out`` port and a slew
-repair of the ``scan_en`` tree through sign-off. It reads -33.1 ps of setup at
-SS on one endpoint, -4.4 ps of hold at FF on four link inputs and two slew
-pins at SS within 1 ps of the limit, with 271 ps of mean insertion delay at
-SS. The figures below are those of signoff_2 until they are brought to the
-run that is finally signed off. Figures that rest on the typical-only SRAM
-views are marked as estimates.
+Setup, hold, slew and capacitance are met in both modes at every corner. The
+worst setup slack is +4.1 ps at SS, and the worst hold slack is +3.2 ps at FF
+in the shift mode (+5.3 ps in the functional mode).
+The project's own checks of the run all pass, among them
+``make check-clocks`` and the shift simulation through the 16 chains, so
+``make signoff`` failed on the sign-off command alone. Figures that rest on
+the typical-only SRAM views are marked as estimates.
 
 
 1 Abstract
@@ -51,26 +58,26 @@ gives it. The die and core sizes were fixed with the RTL.
    core                        220.914 x 136.890 um
    core margin                 2.16 um on every side
    aspect ratio                1.595
-   routed utilization          58.4% (signoff_2)
+   routed utilization          56.2% (signoff_4)
    ==========================  ======================
 
 The block uses M1 to M7, and M8 and M9 are left to the power grid of the
-chip. The routed wire of signoff_2 lies on the layers below, as the table
+chip. The routed wire of signoff_4 lies on the layers below, as the table
 gives it.
 
-.. table:: Routed wire by layer (signoff_2)
+.. table:: Routed wire by layer (signoff_4)
 
    =====  ===========  ====================================
    Layer  Length (um)  Use in the block
    =====  ===========  ====================================
    M1     0            cell pins and rails
-   M2     132,282      signals, rails
-   M3     195,849      signals
-   M4     164,964      signals, clocks, west and east pins
-   M5     48,728       signals, clocks, south pins, straps
-   M6     76,166       signals, clocks, west and east pins,
+   M2     132,699      signals, rails
+   M3     199,453      signals
+   M4     162,815      signals, clocks, west and east pins
+   M5     44,841       signals, clocks, south pins, straps
+   M6     71,438       signals, clocks, west and east pins,
                        straps
-   M7     1,063        signals, clocks, supply straps
+   M7     1,028        signals, clocks, supply straps
    M8     0            none, chip grid
    M9     0            none, chip grid
    =====  ===========  ====================================
@@ -79,7 +86,7 @@ gives it.
 --------
 
 No pin is placed on the north edge, which the data array meets. The table
-below gives the pins of each interface as the LEF abstract of signoff_2 places
+below gives the pins of each interface as the LEF abstract of signoff_4 places
 them.
 
 .. table:: Pin placement
@@ -105,11 +112,11 @@ the flop that it serves, so the scan pins are spread along the whole edge.
 
 The abstract obstructs M1 to M7 over the whole outline. The chip therefore
 routes no signal over the block on those layers and places no cell inside it.
-Note that the obstruction rectangles of signoff_2 end at y = 140.837 um, the
-top of the block shapes, and not at the die edge. The block needs no keep-out outside its
-outline. The internal keep-outs (15 um in front of each macro pin face and a
-2 um halo around each macro) lie inside the outline and are given in
-*Glaze-PFC specification*, section 5.5.
+Note that the obstruction rectangles of signoff_4 end at y = 140.837 um, the
+top of the block shapes, and not at the die edge. The block needs no keep-out
+outside its outline. The internal keep-outs (15 um in front of each macro pin
+face and a 2 um halo around each macro) lie inside the outline and are given
+in *Glaze-PFC specification*, section 5.5.
 
 
 2 Power
@@ -157,26 +164,26 @@ section 2.3 no longer holds.
 The limit is 3% of the supply on each rail, 21 mV at the typical 0.7 V,
 measured from the M7 feed points at full load with the macros at their stated
 power. The drop in the chip grid above the feed points adds to the block's.
-The table below gives what the block uses of the limit in signoff_2, with the
+The table below gives what the block uses of the limit in signoff_4, with the
 power of the sustained workload (``+test=workload``, functional mode, TT)
 that it was analysed at. All figures in it are estimates, because they rest
 on the typical-only SRAM views and the stated macro powers.
 
-.. table:: Drop and power (signoff_2, estimates)
+.. table:: Drop and power (signoff_4, estimates)
 
    ===================================  ==========================
    Figure                               Value
    ===================================  ==========================
    VDD drop                             12.6 mV, 1.80%
-   VSS drop                             17.8 mV, 2.54%
+   VSS drop                             17.8 mV, 2.55%
    left of 21 mV for the chip grid      8.4 mV on VDD, 3.2 mV on
                                         VSS
    worst point                          at the tag macros
-   power at the workload                65.5 mW
+   power at the workload                64.6 mW
    of which macros                      40.8 mW
-   of which clock tree                  5.9 mW
+   of which clock tree                  5.5 mW
    of which sequential cells            7.3 mW
-   of which combinational cells         11.5 mW
+   of which combinational cells         10.9 mW
    ===================================  ==========================
 
 
@@ -209,35 +216,33 @@ In ``func``, ``scan_en`` and ``test_mode`` must be held at 0. In ``shift``,
 The block registers see each clock edge later than the block pin by the
 insertion delay in the table below, and the chip tree must balance the chip
 sinks against them. The figures are those of ``make check-clocks`` on the
-database of signoff_2 in the ``func`` mode, with the arrival of each register
-taken midway between early and late.
+final database of signoff_4 in the ``func`` mode, with the arrival of each
+register taken midway between early and late.
 
-.. table:: Insertion delay at the register clock pins (signoff_2)
+.. table:: Insertion delay at the register clock pins (signoff_4)
 
    ========  ======  =====  ==========  ==========  ==========  ===========  ==============
    Clock     Corner  Sinks  Least (ps)  Mean (ps)   Most (ps)   Spread (ps)  Port regs (ps)
    ========  ======  =====  ==========  ==========  ==========  ===========  ==============
-   ``clk``   SS      15227  407.6       440.8       505.7       98.1         27.8
-   ``clk``   TT      15227  302.8       329.6       376.2       73.4         19.6
-   ``clk``   FF      15227  243.4       267.2       304.4       61.0         18.4
-   ``pclk``  SS      82     132.5       136.1       138.5       6.1          3.6
-   ``pclk``  TT      82     96.3        99.5        101.9       5.6          3.1
-   ``pclk``  FF      82     76.4        79.3        81.8        5.4          2.9
+   ``clk``   SS      15227  246.9       271.9       294.7       47.7         20.0
+   ``clk``   TT      15227  189.1       207.7       225.7       36.6         17.3
+   ``clk``   FF      15227  155.0       171.6       187.0       32.0         16.2
+   ``pclk``  SS      82     99.8        103.9       106.4       6.5          4.0
+   ``pclk``  TT      82     73.6        76.9        79.3        5.6          3.3
+   ``pclk``  FF      82     59.0        61.9        64.0        5.0          2.9
    ========  ======  =====  ==========  ==========  ==========  ===========  ==============
 
 The last column is the largest offset of a port register from the mean. The
-``shift`` mode gives the same insertion delays. Its port registers also
-include the first and last flops of the scan chains, and the largest offset
-of a ``clk`` port register grows to 46.6 ps at SS, 34.1 ps at TT and 33.0 ps
-at FF. The 14 macro clock pins are reached from 417.8 to 479.1 ps at SS.
+``shift`` mode gives the same figures, although its port registers also
+include the first and last flops of the scan chains (914 ``clk`` port
+registers against 885 in ``func``). The 14 macro clock pins are reached from
+267.4 to 289.9 ps at SS.
 
-The clock tree slew exceeds the specification's 60 ps at TT on 3 pins of this
-database, which is an open miss of the block. The worst is 70.0 ps at the
-input of ``macro_clock_buffer_1``, followed by 69.1 ps at
-``macro_clock_buffer_2`` and 64.6 ps at ``clkbuf_leaf_39_clk_regs``.
+Every clock tree pin meets the specification's 60 ps slew limit at TT. The
+worst is 58.1 ps at the clock pin of ``u_fill.data[2860]``, and the worst
+input of a tree buffer is 47.9 ps at ``clock_split_9``.
 Sign-off's own slew check reads the 15,310 clock pins of the registers and
-the lockup latch, not the inputs of the tree buffers, and it passed with
-38.6 ps at worst.
+the lockup latch, and it gives the same 58.1 ps at worst.
 
 3.3 Resets
 ----------
@@ -274,7 +279,7 @@ each reset alone.
 Each input is timed with a ``BUFx2_ASAP7_75t_L`` driver and each output with
 a 5 fF load. The delays count from the mean clock arrival at the block
 registers (section 3.2), not from the clock pin. The table below gives the
-budgets of the constraints and the worst slack that signoff_2 left at each
+budgets of the constraints and the worst slack that signoff_4 left at each
 interface in the functional mode at SS.
 
 .. table:: Port budgets
@@ -283,15 +288,16 @@ interface in the functional mode at SS.
    Ports                Mode   Delay, max and min  Left inside      Worst input       Worst output
                                                                     slack (SS)        slack (SS)
    ===================  =====  ==================  ===============  ================  =================
-   ``core_*``           func   400 ps, 0 ps        570 ps           +65.3 ps          +260.0 ps
-   ``link_*``           func   650 ps, 0 ps        320 ps           +24.0 ps          +77.6 ps
-   ``apb_*``            func   5 ns, 0 ns          4.7 ns           +3,946 ps         +4,521 ps
+   ``core_*``           func   400 ps, 0 ps        570 ps           +129.0 ps         +262.3 ps
+   ``link_*``           func   650 ps, 0 ps        320 ps           +65.7 ps          +76.7 ps
+   ``apb_*``            func   5 ns, 0 ns          4.7 ns           +3,974 ps         +4,513 ps
    every port           shift  5 ns, 0 ns          4.97 / 4.7 ns    --                --
    ===================  =====  ==================  ===============  ================  =================
 
 In shift, 4.97 ns are left inside on the ``clk`` ports and 4.7 ns on the
-``pclk`` ports. The worst core input is ``core_rsp_ready``, which reaches only
-the enable of the clock gates of the output register. The worst link input is
+``pclk`` ports. The worst core input is ``core_rsp_ready``, which reaches the
+count of the response queue (``u_rsp_queue.count``) as well as the enables of
+the clock gates of the output register. The worst link input is
 ``link_rsp_data`` into the beat register. The worst core and link outputs are
 ``core_req_ready`` and ``link_rsp_ready``, which pass the AND with the reset
 synchronizer output (section 4.2). The reset pins carry a bound of 1 ns to
@@ -302,13 +308,13 @@ their synchronizers and no hold check.
 
 Each core and link input goes straight to a flop near its pin, except
 ``core_rsp_ready``, which goes to the enables of the clock gates of the output
-register. Each core and link output comes straight from a flop.
-``core_req_ready``, ``link_rsp_ready`` and ``apb_pready`` pass an AND with the
-reset synchronizer output after their flop, and fall with the reset pin.
-``apb_prdata`` and ``apb_pslverr`` are registered. The APB inputs reach decode
-logic before their first flop, within their 5 ns budget. All registers on port
-paths lie within 27.8 ps of the mean arrival at SS in the ``func`` mode
-(signoff_2).
+register and to the pointers and count of the response queue. Each core and
+link output comes straight from a flop. ``core_req_ready``,
+``link_rsp_ready`` and ``apb_pready`` pass an AND with the reset synchronizer
+output after their flop, and fall with the reset pin. ``apb_prdata`` and
+``apb_pslverr`` are registered. The APB inputs reach decode logic before their
+first flop, within their 5 ns budget. All registers on port paths lie within
+20.0 ps of the mean arrival at SS in the ``func`` mode (signoff_4).
 
 
 5 Protocol rules
@@ -369,7 +375,7 @@ full in the section of *Glaze-PFC interface* that the table names.
      - Requests accepted before a core reset get no response.
      - 2
 
-The views of signoff_2 hold the forward bound. In its bench run ``forward``,
+The bench of signoff_4 holds the forward bound. In its run ``forward``,
 consecutive responses of a line with no earlier forward pending came at most
 20 cycles apart.
 
@@ -380,9 +386,9 @@ consecutive responses of a line with no earlier forward pending came at most
 The flops shift from ``scan_in`` to ``scan_out`` in 16 chains while
 ``scan_en`` is 1, clocked by ``clk`` and ``pclk`` together. The chains were
 re-ordered along the clock tree before routing, and the table below gives
-them as signoff_2 has them.
+them as signoff_4 has them.
 
-.. table:: Scan chains (signoff_2)
+.. table:: Scan chains (signoff_4)
 
    ================================  ======================================================
    Figure                            Value
@@ -403,21 +409,23 @@ Each scan flop passes its inverted output to the next. A chain therefore
 inverts once for each flop, and a chain of odd length returns its data
 inverted. Chain 6 starts with the ``pclk`` flops and passes to ``clk`` flops
 once, through the lockup latch. Each ``scan_out`` bit is the AND of the last
-flop of its chain with ``scan_en``, and is 0 in functional use. In signoff_2
-the AND gate drives its ``scan_out`` port directly, and a buffer between them
-has been added to the flow since. The reset synchronizer flops are on no
-chain. In signoff_2 the shift mode meets setup at SS with 3.95 ns to spare,
-and its worst hold slack, +1.9 ps at FF, is that of the functional mode.
+flop of its chain with ``scan_en``, and is 0 in functional use. The AND
+gate drives its ``scan_out`` port through a ``BUFx2_ASAP7_75t_L`` buffer.
+The reset synchronizer flops are on no chain. In signoff_4 the shift mode
+meets setup at SS with 3.97 ns to spare. Its worst hold slack is +3.2 ps at
+FF, from ``scan_in[9]`` to the first flop of chain 9, against +5.3 ps in the
+functional mode.
 
 
 7 Hand-off views
 ================
 
 ``make views`` writes the views below into ``build/views`` from the final
-database, and ``make signoff`` builds them as well. Each view is read back
-once before the target ends. OpenROAD reads the LEF and the Liberty models,
-KLayout the GDS and Yosys both netlists, and ``manifest.sha`` is written only
-after all of them pass. The Liberty models and the SDC files give times
+database, and ``make signoff`` builds them as well. The views described here
+are those that signoff_4 built from its final database, after the ECO stage
+of run eco_5 and fill. Each view is read back once before the target ends.
+OpenROAD reads the LEF and the Liberty models, KLayout the GDS and Yosys both
+netlists, and ``manifest.sha`` is written only after all of them pass. The Liberty models and the SDC files give times
 in ps and capacitances in fF, and the SPEF files state their units. The
 table below lists the views.
 
@@ -453,8 +461,8 @@ would be counted into each arc. They carry the clock tree as minimum and
 maximum clock tree paths, and must be timed with propagated clocks. With ideal
 clocks and several corners loaded, the installed OpenSTA takes the tree delay
 of the first model at all corners. Read back with propagated clocks and no load
-on the port, the clock to ``core_rsp_valid`` is 570.1 ps at SS, 425.9 ps at TT
-and 344.7 ps at FF in the views of signoff_2.
+on the port, the clock to ``core_rsp_valid`` is 406.8 ps at SS, 297.8 ps at TT
+and 237.0 ps at FF in the views of signoff_4.
 
 The platform has one set of extraction rules, and the three SPEF files
 therefore hold the same wires. The SDC files are the constraints as OpenROAD
@@ -466,9 +474,10 @@ again at each corner, and at TT and FF it picks other ones.
 8 Not checked
 =============
 
-The views above were built from the database of signoff_2 and not from a
-signed-off block. Those of signoff_3, which hold the clock tree of run cts_3
-and the ``scan_out`` buffers, were built and read back in that run but are
-not described here. The SPEF and SDC files are checked only for presence, and
-the LEF only against the die size, its supply pins and the Liberty pins. No
-chip-level timing or IR analysis has been run with these views.
+The views above were built from the final database of signoff_4 and not from
+a signed-off block. That database fails the routing check, and its GDS lacks
+14 of its shapes. Sign-off's DRC ran its deck on 69 of the 345 windows of the
+die, so the other windows were not checked. The SPEF and SDC files are
+checked only for presence, and the LEF only against the die size, its supply
+pins and the Liberty pins. No chip-level timing or IR analysis has been run
+with these views.

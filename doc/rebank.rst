@@ -10,10 +10,11 @@ one row, and a fill writes all eight. The original architecture placed each
 in each. The new memory release withdraws that shape, and the flow removes it
 from the macro set that it draws from the installed kit.
 
-The measured figures below come from sign-off run signoff_2 at commit
-cd1bf69, made on the routed database of run route_2. The block did not pass
-that run. Its setup miss lies on the beat line register of the OLT, outside
-the data array.
+The measured figures below come from sign-off run signoff_4 (release 1.0),
+which ``make signoff`` made from a clean checkout at commit 4ed0317, with the
+ECO stage of run eco_5. The block did not pass that run. Its failures are in
+the layout, where sign-off's routing, DRC and LVS checks fail, while setup and
+hold are met at every corner.
 
 
 1 Arrays compared
@@ -55,7 +56,7 @@ no counterpart.
 2 Measured results
 ==================
 
-The rebanked array was built to GDS and judged in signoff_2. The table below
+The rebanked array was built to GDS and judged in signoff_4. The table below
 gives its figures against the targets.
 
 .. table:: Measured figures of the rebanked array
@@ -65,40 +66,41 @@ gives its figures against the targets.
    ====================================  ================  ======================  ==============================
    hit latency                           at most 6 cycles  6 cycles                bench ``+test=latency``,
                                                                                    ``FIGURE hit_latency_cycles``,
-                                                                                   signoff_2
+                                                                                   signoff_4
    ``fakeram_256x128`` instances         none              none in RTL or netlist  ``make check-withdrawn`` on the
-                                                                                   final netlist of signoff_2
-   data macros in the final netlist      8                 8 ``fakeram_256x64``    hand-off views of signoff_2
-   data-array capacity                   16 KB             16,384 bytes            final netlist of signoff_2
-   macro area, all 13 macros             6,071.18 um2      6,071.2 um2             signoff_2
-   power of all 13 macros (estimate)     39.0 mW stated    40.8 mW                 signoff_2
-   P4 to P5 read path at SS              slack >= 0        +393.6 ps               database of signoff_2
-   P4 macro read at SS (estimate)        slack >= 0        +567.6 ps               database of signoff_2
-   P5 endpoints at SS                    slack >= 0        +16.4 ps                database of signoff_2
+                                                                                   final netlist of signoff_4
+   data macros in the final netlist      8                 8 ``fakeram_256x64``    final netlist of signoff_4
+   data-array capacity                   16 KB             16,384 bytes            final netlist of signoff_4
+   macro area, all 13 macros             6,071.18 um2      6,071.2 um2             signoff_4
+   power of all 13 macros (estimate)     39.0 mW stated    40.8 mW                 signoff_4
+   P4 to P5 read path at SS              slack >= 0        +384.0 ps               final database of signoff_4
+   P4 macro read at SS (estimate)        slack >= 0        +640.8 ps               final database of signoff_4
+   P5 endpoints at SS                    slack >= 0        +49.9 ps                final database of signoff_4
    ====================================  ================  ======================  ==============================
 
 The P4 to P5 read path runs from the slice registers beside the macros to the
 response output register at the west edge, and its worst case is
-``slice_data[402]`` to ``core_rsp_data[402]``. It was read with OpenSTA on the
-database of signoff_2, with the sign-off SDC of the functional mode, the SS
-views and the SS parasitics that ``make views`` extracted. The same session
-gives sign-off's setup WNS of the run (-75.2 ps) and its hold slack at SS
-(+10.4 ps) to the picosecond, as the lines below show.
+``slice_data[175]`` to ``core_rsp_data[175]``. It was read with OpenSTA on the
+final database of signoff_4, with the sign-off SDC of the functional mode, the
+SS views and the SS parasitics of the hand-off views. The same session gives
+sign-off's setup WNS of the run (+4.1 ps) and its hold slack at SS (+13.7 ps)
+to the picosecond, as the lines below show.
 
 .. code-block:: text
 
-   WNS -7.517253486355457e-11 WHS 1.0433487407368602e-11
-   Startpoint: slice_data[402]$_DFF_P_
-   Endpoint: core_rsp_data[402]$_DFF_P_
-                            393.59   slack (MET)
-   slice_data[160]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1329.17  761.61  567.56 (MET)
-   core_rsp_data[95]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1333.96 1317.53   16.44 (MET)
+   WNS 4.068190229133961e-12 WHS 1.3732376347164177e-11
+   Startpoint: slice_data[175]$_DFF_P_
+   Endpoint: core_rsp_data[175]$_DFF_P_
+                            384.02   slack (MET)
+   slice_data[427]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1193.49  552.66  640.83 (MET)
+   core_rsp_data[175]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1190.74 1140.84   49.90 (MET)
 
-Every P5 endpoint meets timing. The one with the least slack is not on the
-line data. Its path starts at the read pointer of the response queue
-(``u_rsp_queue.read_pointer[1]``), which selects the entry that feeds the
-output register. The P4 figure and the macro power rest on the typical-only
-SRAM views.
+Every P5 endpoint meets timing. The one with the least slack is a bit of the
+line data, but its path does not start at a slice register. It starts at the
+fill buffer select of the tag pipeline (``response_fill_index[1]``), which
+picks the fill buffer whose line goes to the output register when a response
+is served from a fill. The P4 figure and the macro power rest on the
+typical-only SRAM views.
 
 
 3 Cost and how it was absorbed
@@ -134,5 +136,6 @@ are given in *Glaze-PFC specification*, section 5.
 =============
 
 The original array was not built, and its read path has no measured slack.
-The figures of section 2 are those of signoff_2. The read path of the later
-run signoff_3, with the clock tree of run cts_3, has not been read for them.
+The read path was timed on the final database of signoff_4, whose layout
+fails sign-off's routing, DRC and LVS checks, as *Glaze-PFC integration
+notes* list them. Its figures may change once that layout is repaired.
