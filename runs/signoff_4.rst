@@ -59,6 +59,23 @@ The worst FF hold path is a scan shift hop (``scan_in[9]`` to
 branches), mutants (29 of 30, the survivor as in signoff_2), gate-level
 simulation, equivalence, crossings, IR drop and power passed.
 
+Every own check of ``make signoff`` passed on the final database and
+netlist, as the table below gives them.
+
+.. table:: Own checks of signoff_4
+
+   =====================  ==========================================
+   Check                  Result
+   =====================  ==========================================
+   check-targets          19 of 19 pass
+   check-clocks           pass, worst tree pin 58.1 ps at TT
+   scan-shift             pass, 16 chains, 30,647 bits, no error
+   xcheck                 pass
+   check-slvt             pass, 1.8% of 68,880 cells
+   check-gating           pass, 91.3% of flops gated
+   check-withdrawn        pass, 19 files
+   =====================  ==========================================
+
 3 Causes and fixes
 ==================
 
