@@ -30,6 +30,12 @@ items below:
 - the slack and electrical checks fail only on three rows of the pending list
   (setup at SS, hold at FF and slew) under which nothing fails any more
 
+Two fixes followed the release. Commit 318568e streams the GDS without the
+router's 3 nm wire end stubs, with which sign-off's LVS passes on the same
+database, and empties the stale rows. Commit 3acd23d makes the ECO stage
+write its database before the extraction that drops the patch wires. Neither
+has been through a whole ``make signoff``.
+
 Setup, hold, slew and capacitance are met in both modes at every corner. The
 worst setup slack is +4.1 ps at SS, and the worst hold slack is +3.2 ps at FF
 in the shift mode (+5.3 ps in the functional mode).
