@@ -43,6 +43,7 @@ standard-cell area, without taps and macros.
    route_4       detailed route  -0.4      -1          +4.3        0         0      10,820
    eco_5         ECO             +4.1      0           +5.3        --        0      10,821
    signoff_4     sign-off        +4.1      0           +3.2        0         0      10,821
+   eco_6         ECO             +4.1      0           +5.3        --        0      10,821
    ============  ==============  ========  ==========  ==========  ========  =====  ==========
 
 A dash marks a figure that the run did not produce. The WNS of place_1 is the
@@ -59,4 +60,5 @@ as ``signoff run --record`` wrote them. eco_2 ran on
 the database of route_1 and was stopped in its detailed route, and eco_3 on
 that of route_3 ended in a crash of the router. eco_4 and eco_5 are read by the stage's
 own extraction after it routed the whole block again, and route_4 on the
-wires of its global route.
+wires of its global route. eco_6 ran the ECO stage with its write order fixed
+on the database of route_4, and was judged by sign-off (record eco_6).
