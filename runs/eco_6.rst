@@ -60,9 +60,13 @@ a folder of its own::
    PASS  lvs          7 of 7 items passed, 96 s
    PASS  drc          3 of 3 items passed, 287 s
 
+The DRC deck samples 69 of the die's 345 windows. It was run four more times
+on the same GDS with ``--seed`` 2 to 5, each drawing another 69 windows, and
+passed each time (3 of 3 items).
+
 4 Not checked
 =============
 
 This run reused the stages of signoff_4 up to the routed database and is
-not a run from a clean checkout. The DRC deck ran on the 69 of the die's 345
-windows that sign-off samples by default.
+not a run from a clean checkout. The five DRC samples of 69 windows each may
+overlap, so some of the die's 345 windows may not have been judged.
