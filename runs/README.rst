@@ -44,21 +44,26 @@ standard-cell area, without taps and macros.
    eco_5         ECO             +4.1      0           +5.3        --        0      10,821
    signoff_4     sign-off        +4.1      0           +3.2        0         0      10,821
    eco_6         ECO             +4.1      0           +5.3        --        0      10,821
+   route_5       detailed route  -1.1      -3          +4.4        0         0      10,823
+   eco_7         ECO             -2.5      -2.5        +3.0        --        0      10,824
+   signoff_5     sign-off        -2.5      -2.5        +3.0        0         0      10,824
    ============  ==============  ========  ==========  ==========  ========  =====  ==========
 
 A dash marks a figure that the run did not produce. The WNS of place_1 is the
 last value of ``repair_timing`` on the placement estimate, cts_2 is read on
 placement estimates with the tree built, and place, route, cts_3 and cts_4
-runs on the parasitics of the global route. signoff_1 to signoff_4 are read by the
+runs on the parasitics of the global route. signoff_1 to signoff_5 are read by the
 sign-off command on extracted parasitics, where hold is the worst of SS and FF.
 The DRC column gives the router's violation count. In signoff_4 the sign-off
 deck found markers of four rules and over 34,000 routing rule markers, which
 sign-off relates to the patch wires that the ECO stage dropped (run record
 signoff_4).
-``runs/signoff.csv`` holds the figures of signoff_4, the run of release 1.0,
+``runs/signoff.csv`` holds the figures of signoff_5, the run of release 1.1,
 as ``signoff run --record`` wrote them. eco_2 ran on
 the database of route_1 and was stopped in its detailed route, and eco_3 on
 that of route_3 ended in a crash of the router. eco_4 and eco_5 are read by the stage's
 own extraction after it routed the whole block again, and route_4 on the
 wires of its global route. eco_6 ran the ECO stage with its write order fixed
 on the database of route_4, and was judged by sign-off (record eco_6).
+route_5, eco_7 and signoff_5 are the stages and the sign-off of one
+``make signoff`` from a clean checkout (record signoff_5).
