@@ -30,11 +30,17 @@ items below:
 - the slack and electrical checks fail only on three rows of the pending list
   (setup at SS, hold at FF and slew) under which nothing fails any more
 
-Two fixes followed the release. Commit 318568e streams the GDS without the
-router's 3 nm wire end stubs, with which sign-off's LVS passes on the same
-database, and empties the stale rows. Commit 3acd23d makes the ECO stage
-write its database before the extraction that drops the patch wires. Neither
-has been through a whole ``make signoff``.
+Two fixes followed the release. Commit 3acd23d makes the ECO stage write its
+database before the extraction that drops the patch wires, and commit
+89ceeaf draws the router's wire end stubs in the GDS as rectangles of their
+own metal. Release 1.1 is commit 89ceeaf, and its run signoff_5, made by
+``make signoff`` from a clean checkout, passed routing, DRC and LVS. It
+missed setup at SS by 2.5 ps at one endpoint (``fill_request_line[2]``, where
+signoff_4 met it by +4.1 ps), and the block is still not signed off. Its
+other figures lie close to those of signoff_4 (hold +3.0 ps at FF, clock
+slew 58.1 ps at TT, port skew 20.4 ps, 68,889 standard cells, 64.6 mW). The
+figures in the sections below have not been updated to signoff_5 and remain
+those of signoff_4.
 
 Setup, hold, slew and capacitance are met in both modes at every corner. The
 worst setup slack is +4.1 ps at SS, and the worst hold slack is +3.2 ps at FF
