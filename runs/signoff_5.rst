@@ -118,6 +118,11 @@ These are proposals and have not been run:
   ``net10084`` is not left on M2 and M3.
 - Move a repair buffer that drives a distant load cluster to that cluster
   before legalization, or let the repair split the net there.
+- After the ECO stage's route and extraction, repair the last picoseconds
+  by Vt swaps alone. A swap keeps the cell's layout and pins, so it needs no
+  new wires, and the SLVT share (1.8%) leaves room. The stage writes its
+  database before it extracts, so the swaps would be applied to the written
+  database in a session of their own.
 - Set the ECO stage's setup margin from the shift between its repair reading
   and its reading after the new route (2.6 and 11.3 ps in the two runs), or
   repair again after the new route.
