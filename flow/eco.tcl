@@ -18,118 +18,11 @@ file mkdir $out
 read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
 
-# The typical corner only judges clock slew. The kit holds the flow's corners
-# alone, so the typical cell views come from the platform as installed.
-set typical [string tolower $::env(CLOCKS_SLEW_CORNER)]
-define_corners ss ff $typical
-read_flow_libraries SS $::env(BACKEND_VTS) ss
-read_flow_libraries FF $::env(BACKEND_VTS) ff
-foreach vt $::env(BACKEND_VTS) {
-    foreach group $::env(KIT_CELL_GROUPS) {
-        set views [glob -nocomplain $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_${group}_${vt}_$::env(CLOCKS_SLEW_CORNER)_nldm_*.lib*]
-        if {[llength $views] != 1} {
-            utl::error FLW 250 "[llength $views] platform views of $group $vt $::env(CLOCKS_SLEW_CORNER)"
-        }
-        read_liberty -corner $typical [lindex $views 0]
-    }
-}
-foreach macro $::env(KIT_MACROS) {
-    read_liberty -corner $typical $::env(KIT_DIR)/lib/$macro.lib
-}
+source flow/eco_timing.tcl
 
-source $::env(WIRE_RC_TCL)
-set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(ROUTE_CLOCK_LAYERS)
-set_global_routing_layer_adjustment $::env(ROUTE_SIGNAL_LAYERS) $::env(ROUTE_LAYER_ADJUSTMENT)
-set_dont_use $::env(BACKEND_DONT_USE)
-
-# ------------------------------------------------------------------------------
-# Extraction and figures
-# ------------------------------------------------------------------------------
-# The platform has one set of extraction rules, so every corner reads the
-# same SPEF and each gets its own copy, to avoid the fast corner timing on
-# the slow one's parasitics.
-define_process_corner -ext_model_index 0 X
-
-proc extract_wires {name} {
-    extract_parasitics -ext_model_file $::env(VIEWS_RCX_RULES)
-    write_spef $::out/$name.spef
-    foreach scene [list ss ff $::typical] {
-        read_spef -corner $scene $::out/$name.spef
-    }
-}
-
-# Worst slew at a pin in one scene, in ps
-proc pin_slew_ps {pin scene} {
-    set worst ""
-    foreach vertex [$pin vertices] {
-        foreach edge {rise fall} {
-            set slew [$vertex slew_scenes_string $edge [list $scene] max 0 3]
-            if {![string is double -strict $slew]} {
-                utl::error FLW 252 "unread slew '$slew' at [get_full_name $pin]"
-            }
-            set worst [expr {$worst eq "" ? $slew : max($worst, $slew)}]
-        }
-    }
-    return $worst
-}
-
-# Clock nets with a pin over the clock slew limit at the typical corner, each
-# as its worst slew, its name, its driving cell and its count of pins over
-proc slow_clock_nets {} {
-    set scene [sta::find_scene $::typical]
-    set found {}
-    foreach net [sta::find_all_clk_nets] {
-        set worst 0.0
-        set over 0
-        foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
-            set slew [pin_slew_ps $pin $scene]
-            set worst [expr {max($worst, $slew)}]
-            if {$slew > $::env(CLOCKS_SLEW_LIMIT_PS)} {
-                incr over
-            }
-        }
-        if {$worst <= $::env(CLOCKS_SLEW_LIMIT_PS)} {
-            continue
-        }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        lappend found [list $worst [$net getName] $driver $over]
-    }
-    return [lsort -real -decreasing -index 0 $found]
-}
-
-proc figures {} {
-    set clock_pins 0
-    foreach entry [slow_clock_nets] {
-        incr clock_pins [lindex $entry 3]
-    }
-    return [dict create \
-        setup_ss [slack_ps ss max] \
-        tns_ss   [tns_ps ss max] \
-        setup_ff [slack_ps ff max] \
-        hold_ss  [slack_ps ss min] \
-        hold_ff  [slack_ps ff min] \
-        slew     [sta::max_slew_violation_count] \
-        cap      [sta::max_capacitance_violation_count] \
-        clock    $clock_pins]
-}
-
-# The port budgets pick their reference register by its clock arrival, so
-# the SDC follows the extracted wires, as in sign-off. The SPEF is read again
-# after it, because the timer ignores output loads set after the SPEF.
-extract_wires routed
-set ::clock_tree_built 1
-read_sdc $::env(DESIGN_SDC)
-foreach scene [list ss ff $typical] {
-    read_spef -corner $scene $out/routed.spef
-}
+time_routed_wires routed
 set before [figures]
-utl::info FLW 251 [format "routed: setup %.1f ps (total %.0f) at SS and %.1f ps at FF, hold %.1f ps at SS and %.1f ps at FF, %d slew and %d capacitance violations, %d clock pins over %s ps at %s" \
-    {*}[dict values $before] $::env(CLOCKS_SLEW_LIMIT_PS) $::env(CLOCKS_SLEW_CORNER)]
+utl::info FLW 251 [figures_line routed $before]
 report_checks -path_delay min -scenes ff -group_path_count $::env(BACKEND_PATH_COUNT) -format end > $out/hold_ff_routed.rpt
 report_check_types -max_slew -max_capacitance -violators > $out/electrical_routed.rpt
 
@@ -141,23 +34,6 @@ report_check_types -max_slew -max_capacitance -violators > $out/electrical_route
 # layout, so this stage keeps its wires. Note that the global router drops the
 # wires of every net that it saw change all the same, and those nets are
 # routed again on their old guides.
-proc layout_of {master} {
-    set name [$master getName]
-    if {[info exists ::layouts($name)]} {
-        return $::layouts($name)
-    }
-    set shape [list [$master getWidth] [$master getHeight]]
-    foreach mterm [$master getMTerms] {
-        foreach mpin [$mterm getMPins] {
-            foreach box [$mpin getGeometry] {
-                lappend shape [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-            }
-        }
-    }
-    set ::layouts($name) $shape
-    return $shape
-}
-
 proc cell_place {inst} {
     return [list [layout_of [$inst getMaster]] [$inst getLocation] [$inst getOrient]]
 }
@@ -438,19 +314,7 @@ report_flow_timing $out
 report_flow_cells $out
 
 set report [open $out/eco.rpt w]
-puts $report [format "%-34s %10s %10s" "" "routed" "after ECO"]
-foreach {key label form} {
-    setup_ss "setup at SS, ps"                %.1f
-    tns_ss   "setup total at SS, ps"          %.1f
-    setup_ff "setup at FF, ps"                %.1f
-    hold_ss  "hold at SS, ps"                 %.1f
-    hold_ff  "hold at FF, ps"                 %.1f
-    slew     "slew violations"                %d
-    cap      "capacitance violations"         %d
-    clock    "clock pins over the slew limit" %d
-} {
-    puts $report [format "%-34s %10s %10s" $label [format $form [dict get $before $key]] [format $form [dict get $after $key]]]
-}
+puts_figures $report routed $before "after ECO" $after
 puts $report [format "%-34s %10d" "cells changed" $changed]
 puts $report [format "%-34s %10d" "nets routed again" $unrouted]
 puts $report [format "%-34s %10d" "router violations" $violations]

@@ -62,8 +62,8 @@ final_stream = klayout -zz -r flow/stream_gds.py \
     -rd top=$(DESIGN_NAME) -rd tech_file=$(FINAL_LAYER_TECH) -rd lefs="$(FINAL_LEFS)" \
     -rd cell_gds="$(FINAL_CELL_GDS)" -rd macros="$(KIT_MACROS)"
 
-# The ECO stage's database, or the routed one named on the command line
-FINAL_INPUT ?= $(BUILD)/eco/glaze_pfc.odb
+# The database after the Vt swaps, or a routed one named on the command line
+FINAL_INPUT ?= $(BUILD)/swap/glaze_pfc.odb
 export FINAL_INPUT
 
 $(BUILD)/final/inputs.sha: $(FINAL_INPUT) $(BUILD)/kit/manifest.sha FORCE

@@ -40,7 +40,7 @@ export ECO_INPUT
 # ECO stage
 # ------------------------------------------------------------------------------
 $(BUILD)/eco/inputs.sha: $(ECO_INPUT) $(BUILD)/kit/manifest.sha FORCE
-	@$(BACKEND_HASH) $@ $(filter-out FORCE,$^) flow/eco.tcl flow/libs.tcl flow/reports.tcl $(BACKEND_SDC) \
+	@$(BACKEND_HASH) $@ $(filter-out FORCE,$^) flow/eco.tcl flow/eco_timing.tcl flow/libs.tcl flow/reports.tcl $(BACKEND_SDC) \
 	    -- $(call backend_settings,BACKEND_% ECO_% ROUTE_SIGNAL_LAYERS ROUTE_CLOCK_LAYERS ROUTE_LAYER_ADJUSTMENT \
 	       CLOCKS_SLEW_% VIEWS_RCX_RULES PLACE_PATH_COUNT SCAN_ENABLE $(BACKEND_COMMON))
 
@@ -51,3 +51,30 @@ $(BUILD)/eco/glaze_pfc.odb: $(BUILD)/eco/inputs.sha
 eco: $(BUILD)/eco/glaze_pfc.odb
 
 .PHONY: eco
+
+# ------------------------------------------------------------------------------
+# Vt swaps on the ECO stage's wires
+# ------------------------------------------------------------------------------
+# Setup paths within this margin in ps of their SDC limit at SS are repaired
+# by swaps to a faster Vt. The stage's extraction read the same worst setup
+# slack as sign-off on run signoff_5's database (-2.5 ps at
+# fill_request_line[2]), so the margin covers no change of wires, only the
+# rounding between the two.
+export SWAP_SETUP_MARGIN = 5
+
+SWAP_INPUT ?= $(BUILD)/eco/glaze_pfc.odb
+export SWAP_INPUT
+
+$(BUILD)/swap/inputs.sha: $(SWAP_INPUT) $(BUILD)/kit/manifest.sha FORCE
+	@$(BACKEND_HASH) $@ $(filter-out FORCE,$^) flow/vt_swap.tcl flow/eco_timing.tcl flow/libs.tcl flow/reports.tcl \
+	    $(DESIGN_SDC) -- $(call backend_settings,BACKEND_% SWAP_SETUP_MARGIN CLOCKS_SLEW_% VIEWS_RCX_RULES \
+	       PLACE_PATH_COUNT $(BACKEND_COMMON))
+
+$(BUILD)/swap/glaze_pfc.odb: $(BUILD)/swap/inputs.sha
+	@mkdir -p $(@D)
+	SWAP_STEP=choose $(BACKEND_OPENROAD) flow/vt_swap.tcl > $(@D)/choose.log 2>&1
+	SWAP_STEP=apply $(BACKEND_OPENROAD) flow/vt_swap.tcl > $(@D)/apply.log 2>&1
+
+swap: $(BUILD)/swap/glaze_pfc.odb
+
+.PHONY: swap

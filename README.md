@@ -107,7 +107,7 @@ database, and the project's own checks. Other targets are listed below.
 | `make model` | both Murphi models |
 | `make place` | kit, synthesis, floorplan, power grid, scan flops and placement in `build/` |
 | `make stitch`, `make scan-shift` | scan chains and their shift simulation |
-| `make cts`, `make route`, `make eco`, `make final` | clock tree, routing, ECO and the final database with its GDS |
+| `make cts`, `make route`, `make eco`, `make swap`, `make final` | clock tree, routing, ECO, Vt swaps on the ECO stage's wires, and the final database with its GDS |
 | `make views` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC, each read back |
 | `make signoff` | every stage to GDS, then `signoff run --record` and the own checks |
 | `make picture` | the layout picture above |
