@@ -47,6 +47,7 @@ standard-cell area, without taps and macros.
    route_5       detailed route  -1.1      -3          +4.4        0         0      10,823
    eco_7         ECO             -2.5      -2.5        +3.0        --        0      10,824
    signoff_5     sign-off        -2.5      -2.5        +3.0        0         0      10,824
+   swap_1        Vt swap         +10.0     0           +3.0        --        0      10,824
    ============  ==============  ========  ==========  ==========  ========  =====  ==========
 
 A dash marks a figure that the run did not produce. The WNS of place_1 is the
@@ -66,4 +67,6 @@ own extraction after it routed the whole block again, and route_4 on the
 wires of its global route. eco_6 ran the ECO stage with its write order fixed
 on the database of route_4, and was judged by sign-off (record eco_6).
 route_5, eco_7 and signoff_5 are the stages and the sign-off of one
-``make signoff`` from a clean checkout (record signoff_5).
+``make signoff`` from a clean checkout (record signoff_5). swap_1 ran the Vt
+swap stage on the ECO database of signoff_5 and was judged by sign-off for
+slack, routing, DRC and LVS; its WNS and hold are sign-off's.
