@@ -48,18 +48,22 @@ standard-cell area, without taps and macros.
    eco_7         ECO             -2.5      -2.5        +3.0        --        0      10,824
    signoff_5     sign-off        -2.5      -2.5        +3.0        0         0      10,824
    swap_1        Vt swap         +10.0     0           +3.0        --        0      10,824
+   route_6       detailed route  -0.4      -1          +4.3        0         0      10,820
+   eco_8         ECO             +4.1      0           +5.3        --        0      10,821
+   swap_2        Vt swap         +5.8      0           +5.3        --        0      10,821
+   signoff_6     sign-off        +5.8      0           +3.2        0         0      10,821
    ============  ==============  ========  ==========  ==========  ========  =====  ==========
 
 A dash marks a figure that the run did not produce. The WNS of place_1 is the
 last value of ``repair_timing`` on the placement estimate, cts_2 is read on
 placement estimates with the tree built, and place, route, cts_3 and cts_4
-runs on the parasitics of the global route. signoff_1 to signoff_5 are read by the
+runs on the parasitics of the global route. signoff_1 to signoff_6 are read by the
 sign-off command on extracted parasitics, where hold is the worst of SS and FF.
 The DRC column gives the router's violation count. In signoff_4 the sign-off
 deck found markers of four rules and over 34,000 routing rule markers, which
 sign-off relates to the patch wires that the ECO stage dropped (run record
 signoff_4).
-``runs/signoff.csv`` holds the figures of signoff_5, the run of release 1.1,
+``runs/signoff.csv`` holds the figures of signoff_6, the run of release 1.2,
 as ``signoff run --record`` wrote them. eco_2 ran on
 the database of route_1 and was stopped in its detailed route, and eco_3 on
 that of route_3 ended in a crash of the router. eco_4 and eco_5 are read by the stage's
@@ -69,4 +73,7 @@ on the database of route_4, and was judged by sign-off (record eco_6).
 route_5, eco_7 and signoff_5 are the stages and the sign-off of one
 ``make signoff`` from a clean checkout (record signoff_5). swap_1 ran the Vt
 swap stage on the ECO database of signoff_5 and was judged by sign-off for
-slack, routing, DRC and LVS; its WNS and hold are sign-off's.
+slack, routing, DRC and LVS; its WNS and hold are sign-off's. route_6,
+eco_8, swap_2 and signoff_6 are the stages and the sign-off of the
+``make signoff`` of release 1.2, which passed (record signoff_6). swap_2 is
+read by the stage's own extraction.

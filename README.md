@@ -9,32 +9,31 @@ one flat ASAP7 hard block, `glaze_pfc`, at 1.0 GHz with 13 SRAM macros of the
 kit. The data array sits on eight `fakeram_256x64` macros, because the new
 memory release withdraws the `fakeram_256x128` shape.
 
-![Routed block of run signoff_5: macros black, logic cells grey, clock wires on M5 to M7 in colour](runs/glaze_pfc_layout.png)
+![Routed block of run signoff_6: macros black, logic cells grey, clock wires on M5 to M7 in colour](runs/glaze_pfc_layout.png)
 
 The picture is drawn by `make picture` from the final database of run
-signoff_5. It shows the data array on the north edge, the tag column west of
+signoff_6. It shows the data array on the north edge, the tag column west of
 it, and the clock wires on M5 (vertical) and M6 (horizontal).
 
 ## Status
 
-Release 1.1 is commit 89ceeaf. Its release run, signoff_5, was made by
-`make signoff` from a clean checkout with an empty build folder, ECO stage
-included. The block is **not signed off**. signoff_5 gives SIGNOFF FAIL with
-26 checks passed and one failed, and its open row stands in `signoff/pending`:
+Release 1.2 is commit 05a0e99. Its release run, signoff_6, was made by
+`make signoff` from a clean checkout with an empty build folder, at eight
+threads, through synthesis, placement, the clock tree, routing, the ECO
+stage, the Vt swap stage, the final database with its GDS, the hand-off
+views, `signoff run --record` and every own check. The block is **signed
+off**. signoff_6 gives SIGNOFF PASS for `glaze_pfc` with 27 checks passed and
+none failed, every own check passes, and `signoff/pending` is empty. Its
+DRC deck ran on 69 of the die's 345 windows, and power, IR drop and the paths
+through the macros are estimates on the typical-only SRAM views.
 
-| Open row | Figure | Cause |
-|---|---|---|
-| `slack:setup/func/SS` | -2.5 ps at one of 32,686 endpoints, `u_tag_pipe.p2_fill` to `fill_request_line[2]` | a repair buffer drives its 34 loads over a 50 to 65 um wire (89.1 ps to one pin); the ECO stage read +8.8 ps after its repair, and its route of the whole block then moved the path by 11.3 ps |
-
-Routing, DRC and LVS pass in signoff_5, which closes the layout rows of
-release 1.0: the ECO stage now writes its database before it extracts (run
-eco_6), and the GDS stream draws the router's wire end stubs as rectangles of
-their own metal. Hold, slew, capacitance, clock slew and port skew are met at
-every corner and mode. The same endpoint met setup by +4.1 ps in signoff_4 of
-release 1.0. The two runs had the same inputs and thread count, but their
-placements differ from the mirroring step of detailed placement on, so a
-margin of a few picoseconds does not carry from one clean run to the next.
-The run record signoff_5 lists the proposed fixes, none of which has been run.
+Release 1.1 (commit 89ceeaf, run signoff_5) missed setup at SS by 2.5 ps at
+one endpoint, because the ECO stage's route of the whole block moved that
+path after its repair. Release 1.2 adds the Vt swap stage, which repairs
+setup on the ECO stage's final wires by swaps to a faster Vt of the same
+layout, so that no wire changes after the last timing reading (run records
+swap_1 and signoff_6). The placement is not repeatable at a fixed thread
+count, and signoff_6 took the placement of release 1.0 (run signoff_4).
 
 The RTL was frozen at commit 353b665 with a die of 225.234 x 141.210 um
 (31,805 um2). Two changes followed, each with its reason: the OLT line is
@@ -43,37 +42,37 @@ takes a pipeline slot every 16 cycles (review row R23).
 
 ## Targets and results
 
-Each figure names the run that gave it. signoff_5 ran at commit 89ceeaf.
+Each figure names the run that gave it. signoff_6 ran at commit 05a0e99.
 Power, IR drop and every path through a macro rest on the typical-only SRAM
 views and the stated macro powers, so those figures are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz, WNS >= 0 | -2.5 ps (extracted), one endpoint; see the open row | signoff_5 |
-| Hold at SS, TT and FF | no violation | +14.1, +10.1 and +3.0 ps | signoff_5 |
-| Hit latency | at most 6 cycles | 6 cycles | signoff_5, bench `latency` |
-| Fill rate, sustained workload | at least 490 lines per 1,000 cycles | 500 | signoff_5, bench `workload` |
-| Forward bound | 20 cycles between responses of a line | 20 cycles | signoff_5, bench `forward` |
+| Core clock, setup at SS | 1.0 GHz, WNS >= 0 | +5.8 ps (extracted) | signoff_6 |
+| Hold at SS, TT and FF | no violation | +13.7, +10.3 and +3.2 ps | signoff_6 |
+| Hit latency | at most 6 cycles | 6 cycles | signoff_6, bench `latency` |
+| Fill rate, sustained workload | at least 490 lines per 1,000 cycles | 500 | signoff_6, bench `workload` |
+| Forward bound | 20 cycles between responses of a line | 20 cycles | signoff_6, bench `forward` |
 | Data-array capacity | 16 KB, as before the rebank | 16 KB (8 x 256 x 64 bits) | specification, section 3 |
-| Withdrawn shape | no `fakeram_256x128` | none in RTL or netlist | signoff_5, `make check-withdrawn` |
-| Macro area | 6,071.0 to 6,071.4 um2 | 6,071.2 um2 | signoff_5 |
-| Outline | 1.6:1, east-west, 31,800 to 31,811 um2 | 225.234 x 141.210 um, 1.595:1, 31,805 um2 | signoff_5 |
-| Starting utilization | 53% | 53.1% | signoff_5, `make check-targets` |
-| SLVT share | at most 28% of cells | 1.8% | signoff_5, `make check-slvt` |
-| Placed cells | 47,000 planned, 94,000 ceiling | 68,889 standard cells (63,147 synthesized) | signoff_5 |
-| Scan | 16 chains within 5% | 16 chains of 956 to 957 flops, 1 lockup latch | signoff_5, `make check-targets` |
-| Clock insertion and spread at SS | specification, section 6.2 | 270.5 ps mean, 47.3 ps spread | signoff_5, `make check-clocks` |
-| Clock tree slew | at most 60 ps at TT | 58.1 ps at every tree pin, in sign-off and in the clock report | signoff_5 |
-| Port register skew | within sign-off's bar | 20.4 ps at SS | signoff_5 |
-| Clock gating | every register bank | 91.3% of flops behind a clock gate (the link beat register is ungated) | signoff_5, `make check-gating` |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.1% of branches | signoff_5 |
-| Mutants | 85% of all, 70% in control | 96.7% (29 of 30), 100% in control | signoff_5 |
-| Signals on M1 to M7 | nothing on M8 or M9 | no wire above M7 | signoff_5 |
-| IR drop | within 3% per rail | 2.55% on VSS, 1.80% on VDD (estimate) | signoff_5 |
-| Power at the workload | reported | 64.6 mW, 40.8 mW of it in macros (estimate) | signoff_5 |
-| DRC, LVS | clean | clean; 0 router violations | signoff_5 |
+| Withdrawn shape | no `fakeram_256x128` | none in RTL or netlist | signoff_6, `make check-withdrawn` |
+| Macro area | 6,071.0 to 6,071.4 um2 | 6,071.2 um2 | signoff_6 |
+| Outline | 1.6:1, east-west, 31,800 to 31,811 um2 | 225.234 x 141.210 um, 1.595:1, 31,805 um2 | signoff_6 |
+| Starting utilization | 53% | 53.1% | signoff_6, `make check-targets` |
+| SLVT share | at most 28% of cells | 1.8% | signoff_6, `make check-slvt` |
+| Placed cells | 47,000 planned, 94,000 ceiling | 68,880 standard cells (63,147 synthesized) | signoff_6 |
+| Scan | 16 chains within 5% | 16 chains of 956 to 957 flops, 1 lockup latch | signoff_6, `make check-targets` |
+| Clock insertion and spread at SS | specification, section 6.2 | 271.9 ps mean, 47.7 ps spread | signoff_6, `make check-clocks` |
+| Clock tree slew | at most 60 ps at TT | 58.1 ps at every tree pin, in sign-off and in the clock report | signoff_6 |
+| Port register skew | within sign-off's bar | 20.0 ps at SS | signoff_6 |
+| Clock gating | every register bank | 91.3% of flops behind a clock gate (the link beat register is ungated) | signoff_6, `make check-gating` |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.1% of branches | signoff_6 |
+| Mutants | 85% of all, 70% in control | 96.7% (29 of 30), 100% in control | signoff_6 |
+| Signals on M1 to M7 | nothing on M8 or M9 | no wire above M7 | signoff_6 |
+| IR drop | within 3% per rail | 2.55% on VSS, 1.80% on VDD (estimate) | signoff_6 |
+| Power at the workload | reported | 64.6 mW, 40.8 mW of it in macros (estimate) | signoff_6 |
+| DRC, LVS | clean | clean; 0 router violations | signoff_6 |
 
-The project's own checks ran on the database and netlist of signoff_5, as
+The project's own checks ran on the database and netlist of signoff_6, as
 `make signoff` runs them. The table below gives their results.
 
 | Check | Target | Result |
@@ -82,7 +81,7 @@ The project's own checks ran on the database and netlist of signoff_5, as
 | `make check-clocks` | clock tree pins within 60 ps at TT, skew and insertion at every corner and mode | passes, worst 58.1 ps at TT |
 | `make scan-shift` | a pattern through every chain of the final netlist | passes, 16 chains, 30,647 bits, no error |
 | `make xcheck` | no unknown control output after reset | passes |
-| `make check-slvt` | at most 28% SLVT | passes, 1.8% of 68,889 cells |
+| `make check-slvt` | at most 28% SLVT | passes, 1.8% of 68,880 cells |
 | `make check-gating` | register banks behind clock gates, at least 90% of flops | passes, 91.3% |
 | `make check-withdrawn` | no `fakeram_256x128` in RTL or netlist | passes, 19 files |
 
@@ -114,8 +113,8 @@ database, and the project's own checks. Other targets are listed below.
 
 Each stage is redone only when the content of its inputs changes. `build/` is
 never committed. Runs signoff_2 and signoff_3 were made with `FINAL_INPUT`
-naming the routed database, which skips the ECO stage, and signoff_4 and
-signoff_5 ran every stage from a clean checkout.
+naming the routed database, which skips the ECO stage, and signoff_4,
+signoff_5 and signoff_6 ran every stage from a clean checkout.
 
 ## Documents
 
