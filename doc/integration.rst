@@ -9,46 +9,26 @@ accelerator carries eight of them, one per scale-up port. The cores abut its
 west edge, the link layer its east edge, and the APB, test, clock and reset
 pins sit on its south edge.
 
-The figures in these notes come from sign-off run signoff_4 of release 1.0,
-which ``make signoff`` made from a clean checkout at commit 4ed0317, and from
+The figures in these notes come from sign-off run signoff_6 of release 1.2,
+which ``make signoff`` made from a clean checkout at commit 05a0e99, and from
 the hand-off views built from its final database. The run went through the
-clock tree of run cts_4, the detailed route of run route_4 and the ECO stage
-of run eco_5. The block is not signed off. signoff_4 ended in SIGNOFF FAIL,
-with the routing, DRC, LVS, slack and electrical checks failed, and the open
-items below:
-
-- sign-off's routing check finds 34,734 rule violations in the final
-  database, most of them minimum area on M2 to M6 and corner spacing on M2 to
-  M6, although the router reported none in route_4 and eco_5. Sign-off notes
-  that no wire of the database has a patch and that ``extract_parasitics``
-  drops them.
-- sign-off's DRC finds 19,677 markers in rules that stock blocks do not break
-  (V1 enclosure by M2, corner spacing on M2 and M3 and between V1 cuts), on
-  69 of the 345 windows of the die
-- 14 wires, vias or pins of the database are missing from the GDS, which
-  fails both the DRC and the LVS check
-- the slack and electrical checks fail only on three rows of the pending list
-  (setup at SS, hold at FF and slew) under which nothing fails any more
-
-Two fixes followed the release. Commit 3acd23d makes the ECO stage write its
-database before the extraction that drops the patch wires, and commit
-89ceeaf draws the router's wire end stubs in the GDS as rectangles of their
-own metal. Release 1.1 is commit 89ceeaf, and its run signoff_5, made by
-``make signoff`` from a clean checkout, passed routing, DRC and LVS. It
-missed setup at SS by 2.5 ps at one endpoint (``fill_request_line[2]``, where
-signoff_4 met it by +4.1 ps), and the block is still not signed off. Its
-other figures lie close to those of signoff_4 (hold +3.0 ps at FF, clock
-slew 58.1 ps at TT, port skew 20.4 ps, 68,889 standard cells, 64.6 mW). The
-figures in the sections below have not been updated to signoff_5 and remain
-those of signoff_4.
+detailed route of run route_6, the ECO stage of run eco_8 and the Vt swap
+stage of run swap_2. Sign-off gave SIGNOFF PASS, with 27 checks passed and
+none failed, and every own check of ``make signoff`` passed, among them
+``make check-clocks`` and the shift simulation through the 16 chains. The
+block is therefore signed off at release 1.2. Since release 1.1 (commit
+89ceeaf), whose run signoff_5 missed setup at SS by 2.5 ps, a Vt swap stage
+after the ECO repairs setup on the ECO stage's final wires, as the run records
+swap_1 and signoff_6 describe.
 
 Setup, hold, slew and capacitance are met in both modes at every corner. The
-worst setup slack is +4.1 ps at SS, and the worst hold slack is +3.2 ps at FF
-in the shift mode (+5.3 ps in the functional mode).
-The project's own checks of the run all pass, among them
-``make check-clocks`` and the shift simulation through the 16 chains, so
-``make signoff`` failed on the sign-off command alone. Figures that rest on
-the typical-only SRAM views are marked as estimates.
+worst setup slack is +5.8 ps at SS, at ``fill_request_line[2]``, and the
+worst hold slack is +3.2 ps at FF in the shift mode (+5.3 ps in the
+functional mode). On its own extraction the ECO stage (run eco_8) left
++4.1 ps of setup at SS, and the Vt swap stage (run swap_2) took it to +5.8 ps
+by swapping one cell (``_059306_``, an ``AOI21x1``) from LVT to SLVT.
+Routing, DRC and LVS pass. Figures that rest on the typical-only SRAM views
+are marked as estimates.
 
 
 1 Abstract
@@ -70,14 +50,14 @@ gives it. The die and core sizes were fixed with the RTL.
    core                        220.914 x 136.890 um
    core margin                 2.16 um on every side
    aspect ratio                1.595
-   routed utilization          56.2% (signoff_4)
+   routed utilization          56.2% (signoff_6)
    ==========================  ======================
 
 The block uses M1 to M7, and M8 and M9 are left to the power grid of the
-chip. The routed wire of signoff_4 lies on the layers below, as the table
+chip. The routed wire of signoff_6 lies on the layers below, as the table
 gives it.
 
-.. table:: Routed wire by layer (signoff_4)
+.. table:: Routed wire by layer (signoff_6)
 
    =====  ===========  ====================================
    Layer  Length (um)  Use in the block
@@ -98,7 +78,7 @@ gives it.
 --------
 
 No pin is placed on the north edge, which the data array meets. The table
-below gives the pins of each interface as the LEF abstract of signoff_4 places
+below gives the pins of each interface as the LEF abstract of signoff_6 places
 them.
 
 .. table:: Pin placement
@@ -124,7 +104,7 @@ the flop that it serves, so the scan pins are spread along the whole edge.
 
 The abstract obstructs M1 to M7 over the whole outline. The chip therefore
 routes no signal over the block on those layers and places no cell inside it.
-Note that the obstruction rectangles of signoff_4 end at y = 140.837 um, the
+Note that the obstruction rectangles of signoff_6 end at y = 140.837 um, the
 top of the block shapes, and not at the die edge. The block needs no keep-out
 outside its outline. The internal keep-outs (15 um in front of each macro pin
 face and a 2 um halo around each macro) lie inside the outline and are given
@@ -176,12 +156,12 @@ section 2.3 no longer holds.
 The limit is 3% of the supply on each rail, 21 mV at the typical 0.7 V,
 measured from the M7 feed points at full load with the macros at their stated
 power. The drop in the chip grid above the feed points adds to the block's.
-The table below gives what the block uses of the limit in signoff_4, with the
+The table below gives what the block uses of the limit in signoff_6, with the
 power of the sustained workload (``+test=workload``, functional mode, TT)
 that it was analysed at. All figures in it are estimates, because they rest
 on the typical-only SRAM views and the stated macro powers.
 
-.. table:: Drop and power (signoff_4, estimates)
+.. table:: Drop and power (signoff_6, estimates)
 
    ===================================  ==========================
    Figure                               Value
@@ -228,10 +208,10 @@ In ``func``, ``scan_en`` and ``test_mode`` must be held at 0. In ``shift``,
 The block registers see each clock edge later than the block pin by the
 insertion delay in the table below, and the chip tree must balance the chip
 sinks against them. The figures are those of ``make check-clocks`` on the
-final database of signoff_4 in the ``func`` mode, with the arrival of each
+final database of signoff_6 in the ``func`` mode, with the arrival of each
 register taken midway between early and late.
 
-.. table:: Insertion delay at the register clock pins (signoff_4)
+.. table:: Insertion delay at the register clock pins (signoff_6)
 
    ========  ======  =====  ==========  ==========  ==========  ===========  ==============
    Clock     Corner  Sinks  Least (ps)  Mean (ps)   Most (ps)   Spread (ps)  Port regs (ps)
@@ -291,7 +271,7 @@ each reset alone.
 Each input is timed with a ``BUFx2_ASAP7_75t_L`` driver and each output with
 a 5 fF load. The delays count from the mean clock arrival at the block
 registers (section 3.2), not from the clock pin. The table below gives the
-budgets of the constraints and the worst slack that signoff_4 left at each
+budgets of the constraints and the worst slack that signoff_6 left at each
 interface in the functional mode at SS.
 
 .. table:: Port budgets
@@ -326,7 +306,7 @@ link output comes straight from a flop. ``core_req_ready``,
 output after their flop, and fall with the reset pin. ``apb_prdata`` and
 ``apb_pslverr`` are registered. The APB inputs reach decode logic before their
 first flop, within their 5 ns budget. All registers on port paths lie within
-20.0 ps of the mean arrival at SS in the ``func`` mode (signoff_4).
+20.0 ps of the mean arrival at SS in the ``func`` mode (signoff_6).
 
 
 5 Protocol rules
@@ -387,7 +367,7 @@ full in the section of *Glaze-PFC interface* that the table names.
      - Requests accepted before a core reset get no response.
      - 2
 
-The bench of signoff_4 holds the forward bound. In its run ``forward``,
+The bench of signoff_6 holds the forward bound. In its run ``forward``,
 consecutive responses of a line with no earlier forward pending came at most
 20 cycles apart.
 
@@ -398,9 +378,9 @@ consecutive responses of a line with no earlier forward pending came at most
 The flops shift from ``scan_in`` to ``scan_out`` in 16 chains while
 ``scan_en`` is 1, clocked by ``clk`` and ``pclk`` together. The chains were
 re-ordered along the clock tree before routing, and the table below gives
-them as signoff_4 has them.
+them as signoff_6 has them.
 
-.. table:: Scan chains (signoff_4)
+.. table:: Scan chains (signoff_6)
 
    ================================  ======================================================
    Figure                            Value
@@ -423,7 +403,7 @@ inverted. Chain 6 starts with the ``pclk`` flops and passes to ``clk`` flops
 once, through the lockup latch. Each ``scan_out`` bit is the AND of the last
 flop of its chain with ``scan_en``, and is 0 in functional use. The AND
 gate drives its ``scan_out`` port through a ``BUFx2_ASAP7_75t_L`` buffer.
-The reset synchronizer flops are on no chain. In signoff_4 the shift mode
+The reset synchronizer flops are on no chain. In signoff_6 the shift mode
 meets setup at SS with 3.97 ns to spare. Its worst hold slack is +3.2 ps at
 FF, from ``scan_in[9]`` to the first flop of chain 9, against +5.3 ps in the
 functional mode.
@@ -434,12 +414,13 @@ functional mode.
 
 ``make views`` writes the views below into ``build/views`` from the final
 database, and ``make signoff`` builds them as well. The views described here
-are those that signoff_4 built from its final database, after the ECO stage
-of run eco_5 and fill. Each view is read back once before the target ends.
-OpenROAD reads the LEF and the Liberty models, KLayout the GDS and Yosys both
-netlists, and ``manifest.sha`` is written only after all of them pass. The Liberty models and the SDC files give times
-in ps and capacitances in fF, and the SPEF files state their units. The
-table below lists the views.
+are those that signoff_6 built from its final database, after the ECO stage of
+run eco_8, the Vt swaps of run swap_2 and fill. Each view is read back once
+before the target ends. OpenROAD reads the LEF and the Liberty models, KLayout
+the GDS and Yosys both netlists, and ``manifest.sha`` is written only after
+all of them pass. The Liberty models and the SDC files give times in ps and
+capacitances in fF, and the SPEF files state their units. The table below
+lists the views.
 
 .. table:: Hand-off views
 
@@ -474,7 +455,7 @@ maximum clock tree paths, and must be timed with propagated clocks. With ideal
 clocks and several corners loaded, the installed OpenSTA takes the tree delay
 of the first model at all corners. Read back with propagated clocks and no load
 on the port, the clock to ``core_rsp_valid`` is 406.8 ps at SS, 297.8 ps at TT
-and 237.0 ps at FF in the views of signoff_4.
+and 237.0 ps at FF in the views of signoff_6.
 
 The platform has one set of extraction rules, and the three SPEF files
 therefore hold the same wires. The SDC files are the constraints as OpenROAD
@@ -486,9 +467,8 @@ again at each corner, and at TT and FF it picks other ones.
 8 Not checked
 =============
 
-The views above were built from the final database of signoff_4 and not from
-a signed-off block. That database fails the routing check, and its GDS lacks
-14 of its shapes. Sign-off's DRC ran its deck on 69 of the 345 windows of the
+The views above were built from the final database of signoff_6, which
+passed sign-off. Sign-off's DRC ran its deck on 69 of the 345 windows of the
 die, so the other windows were not checked. The SPEF and SDC files are
 checked only for presence, and the LEF only against the die size, its supply
 pins and the Liberty pins. No chip-level timing or IR analysis has been run

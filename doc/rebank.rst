@@ -10,11 +10,11 @@ one row, and a fill writes all eight. The original architecture placed each
 in each. The new memory release withdraws that shape, and the flow removes it
 from the macro set that it draws from the installed kit.
 
-The measured figures below come from sign-off run signoff_4 (release 1.0),
-which ``make signoff`` made from a clean checkout at commit 4ed0317, with the
-ECO stage of run eco_5. The block did not pass that run. Its failures are in
-the layout, where sign-off's routing, DRC and LVS checks fail, while setup and
-hold are met at every corner.
+The measured figures below come from sign-off run signoff_6 (release 1.2),
+which ``make signoff`` made from a clean checkout at commit 05a0e99, with the
+ECO stage of run eco_8 and the Vt swap stage of run swap_2. The block passed
+that run (SIGNOFF PASS), with setup and hold met at every corner and the
+layout passing sign-off's routing, DRC and LVS checks.
 
 
 1 Arrays compared
@@ -56,7 +56,7 @@ no counterpart.
 2 Measured results
 ==================
 
-The rebanked array was built to GDS and judged in signoff_4. The table below
+The rebanked array was built to GDS and judged in signoff_6. The table below
 gives its figures against the targets.
 
 .. table:: Measured figures of the rebanked array
@@ -66,29 +66,29 @@ gives its figures against the targets.
    ====================================  ================  ======================  ==============================
    hit latency                           at most 6 cycles  6 cycles                bench ``+test=latency``,
                                                                                    ``FIGURE hit_latency_cycles``,
-                                                                                   signoff_4
+                                                                                   signoff_6
    ``fakeram_256x128`` instances         none              none in RTL or netlist  ``make check-withdrawn`` on the
-                                                                                   final netlist of signoff_4
-   data macros in the final netlist      8                 8 ``fakeram_256x64``    final netlist of signoff_4
-   data-array capacity                   16 KB             16,384 bytes            final netlist of signoff_4
-   macro area, all 13 macros             6,071.18 um2      6,071.2 um2             signoff_4
-   power of all 13 macros (estimate)     39.0 mW stated    40.8 mW                 signoff_4
-   P4 to P5 read path at SS              slack >= 0        +384.0 ps               final database of signoff_4
-   P4 macro read at SS (estimate)        slack >= 0        +640.8 ps               final database of signoff_4
-   P5 endpoints at SS                    slack >= 0        +49.9 ps                final database of signoff_4
+                                                                                   final netlist of signoff_6
+   data macros in the final netlist      8                 8 ``fakeram_256x64``    final netlist of signoff_6
+   data-array capacity                   16 KB             16,384 bytes            final netlist of signoff_6
+   macro area, all 13 macros             6,071.18 um2      6,071.2 um2             signoff_6
+   power of all 13 macros (estimate)     39.0 mW stated    40.8 mW                 signoff_6
+   P4 to P5 read path at SS              slack >= 0        +384.0 ps               final database of signoff_6
+   P4 macro read at SS (estimate)        slack >= 0        +640.8 ps               final database of signoff_6
+   P5 endpoints at SS                    slack >= 0        +49.9 ps                final database of signoff_6
    ====================================  ================  ======================  ==============================
 
 The P4 to P5 read path runs from the slice registers beside the macros to the
 response output register at the west edge, and its worst case is
 ``slice_data[175]`` to ``core_rsp_data[175]``. It was read with OpenSTA on the
-final database of signoff_4, with the sign-off SDC of the functional mode, the
+final database of signoff_6, with the sign-off SDC of the functional mode, the
 SS views and the SS parasitics of the hand-off views. The same session gives
-sign-off's setup WNS of the run (+4.1 ps) and its hold slack at SS (+13.7 ps)
+sign-off's setup WNS of the run (+5.8 ps) and its hold slack at SS (+13.7 ps)
 to the picosecond, as the lines below show.
 
 .. code-block:: text
 
-   WNS 4.068190229133961e-12 WHS 1.3732376347164177e-11
+   WNS 5.8081317533265064e-12 WHS 1.3732376347164177e-11
    Startpoint: slice_data[175]$_DFF_P_
    Endpoint: core_rsp_data[175]$_DFF_P_
                             384.02   slack (MET)
@@ -136,6 +136,7 @@ are given in *Glaze-PFC specification*, section 5.
 =============
 
 The original array was not built, and its read path has no measured slack.
-The read path was timed on the final database of signoff_4, whose layout
-fails sign-off's routing, DRC and LVS checks, as *Glaze-PFC integration
-notes* list them. Its figures may change once that layout is repaired.
+The read path was timed on the final database of signoff_6, whose layout
+passes sign-off's routing, DRC and LVS checks. The DRC deck ran on 69 of the
+345 windows of the die, as *Glaze-PFC integration notes*, section 8, gives
+it.
