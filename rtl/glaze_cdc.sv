@@ -7,7 +7,6 @@ module glaze_cdc (
   input  logic                                                    clk,
   input  logic                                                    core_rst_n,
   input  logic                                                    pclk,
-  input  logic                                                    apb_rst_n,
   input  logic [glaze_pkg::CONFIG_WIDTH-1:0]                      config_word,
   input  logic                                                    config_request,
   output logic                                                    config_acknowledge,
@@ -79,9 +78,12 @@ module glaze_cdc (
 
   assign config_capture = config_request_seen & !config_taken;
 
+  // No reset on this synchronizer. config_taken falls only after the core side
+  // sees the request fall, so a cleared copy would let the pclk side start
+  // a handshake on a stale acknowledge after an APB reset.
   glaze_sync #(.WIDTH(1)) u_config_acknowledge_sync (
     .clk      (pclk),
-    .rst_n    (apb_rst_n),
+    .rst_n    (1'b1),
     .data_in  (config_taken),
     .data_out (config_acknowledge)
   );
@@ -164,9 +166,12 @@ module glaze_cdc (
 
   assign count_capture = count_request_seen & !count_taken;
 
+  // No reset on this synchronizer. count_taken falls only after the core side
+  // sees the request fall, so a cleared copy would let the pclk side start
+  // a handshake on a stale acknowledge after an APB reset.
   glaze_sync #(.WIDTH(1)) u_count_acknowledge_sync (
     .clk      (pclk),
-    .rst_n    (apb_rst_n),
+    .rst_n    (1'b1),
     .data_in  (count_taken),
     .data_out (count_acknowledge)
   );

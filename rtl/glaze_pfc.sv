@@ -223,7 +223,6 @@ module glaze_pfc
     .clk                 (clk),
     .core_rst_n          (core_rst_n),
     .pclk                (pclk),
-    .apb_rst_n           (apb_rst_n),
     .config_word         (config_word),
     .config_request      (config_request),
     .config_acknowledge  (config_acknowledge),
