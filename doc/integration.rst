@@ -282,6 +282,11 @@ either reset rises. With ``test_mode`` at 1 the synchronizers are bypassed and
 both resets act directly. *Glaze-PFC interface*, section 2, gives the effect of
 each reset alone.
 
+Outside a core reset, ``clk`` may be stopped at its low level, and ``pclk``
+may be stopped while no APB access is in progress. An APB access that needs
+the core side waits while ``clk`` is stopped, and the limit of 8 wait states
+does not hold then.
+
 
 4 Ports
 =======

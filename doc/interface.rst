@@ -84,15 +84,16 @@ While either reset is low, no port of its domain accepts a transfer.
 ``core_req_ready`` and ``link_rsp_ready`` are low from the moment ``rst_n``
 falls, and ``apb_pready`` is low from the moment ``presetn`` falls.
 ``core_rsp_valid`` and ``link_req_valid`` are low from the first ``clk`` edge
-after ``rst_n`` falls.
+after ``rst_n`` falls. A response or link request that is valid when ``rst_n``
+falls can still be transferred at the first ``clk`` edge after the fall.
 
 A core reset alone has these effects.
 
 - All cache lines become invalid. The outstanding-line table, waiters, fill
   buffers, response queue, candidate queue and stream contexts are emptied,
   and the credit count and all counters become 0.
-- Requests accepted before the reset get no response. The core must not wait
-  for them.
+- Requests accepted before the reset get no response after that edge. The core
+  must not wait for them.
 - The link layer resets its side of both channels with ``rst_n``. No beat of a
   request sent before the reset then arrives after it, and no credit of the old
   count is returned again.
@@ -107,10 +108,12 @@ A core reset alone has these effects.
 
 An APB reset alone returns CTRL, PF_DEPTH and RESERVE to their reset values.
 The APB side sends these values to the core within 6 ``pclk`` cycles after
-``presetn`` rises. Core traffic goes on through the APB reset, with either the
-old or the new values until they arrive. An update that the core side was
-already taking when the reset began completes with the old values. Counters
-are not cleared.
+``presetn`` rises, or after ``clk`` starts again if ``clk`` is stopped then.
+Core traffic goes on through the APB reset, with either the old or the new
+values until they arrive. An update that the core side was already taking
+when the reset began completes with the old values. Counters are not cleared.
+A counter read that follows the reset returns a sample taken after the reset
+began.
 
 After ``rst_n`` rises, ``core_req_ready`` and ``link_rsp_ready`` go high on the
 same ``clk`` edge, two or three edges later. A request can be sent in the first
@@ -153,16 +156,19 @@ cycles while a forward waits. A stream of hits on consecutive edges then sees
 one gap in its responses, and ``core_req_ready`` can fall for one cycle.
 
 Lines are forwarded in the order in which their fills completed, and the
-waiters of one line in request order. The bound below holds while
+waiters of one line in request order. A written line's fill completes when its
+fill slot carries its first response into the response queue, and a discarded
+line's at its last beat, or when the acquire discards it if the line was still
+waiting for its fill slot then. The bound below holds while
 ``core_rsp_ready`` stays high from the first response of the line on. Each
 later response of the line then leaves at most 20 cycles after the one before
 it, plus at most 19 cycles for each forward of an earlier line that is still
 pending, plus one cycle for each response that was queued ahead of it when
 ``core_rsp_ready`` was last low. With ``core_rsp_ready`` high throughout and
 one line with waiters, consecutive responses of that line are at most 20
-cycles apart. A line that an acquire discarded takes no fill slot, and its
-first response leaves at most 24 cycles after its last beat is accepted, on
-the same terms.
+cycles apart. A line that an acquire discarded takes no fill slot. The first
+response of a line, written or discarded, leaves at most 24 cycles after its
+last beat is accepted, on the same terms.
 
 Responses to different lines may return in any order. Responses to requests
 that wait on the same fetch of a line are returned in request order, and the
@@ -200,7 +206,8 @@ signal.
 Each requested line returns as two transfers of 256 bits, beat 0 and then beat
 1 with ``link_rsp_last`` high, both with the tag of the request. The two beats
 of one line are not interleaved with another line, but the link may hold
-``link_rsp_valid`` low between them. Lines may return in any order.
+``link_rsp_valid`` low between them. Lines may return in any order. Beat 0 may
+arrive at any ``clk`` edge after the one at which its request was sent.
 
 ``link_rsp_ready`` is low while no fill buffer can take a new line, and can be
 low between the beats of a line. At most one beat is accepted in each cycle.
@@ -219,7 +226,8 @@ Demand requests
 
 Replacement
     A fill goes to the lowest-numbered invalid way of its set, or else to the
-    least recently used way. A hit makes its way the most recently used, and so
+    least recently used way. The order in which returned lines are written
+    into the cache is free. A hit makes its way the most recently used, and so
     does a fill. A proposal of section 8 that hits leaves the LRU order
     unchanged. After a reset or a fence, all ways are invalid.
 
@@ -256,11 +264,12 @@ of the context, the update is as follows.
      0, and 0 in all other cases, and C and D become 0.
 
    L becomes A.
-3. If CTRL.PF_EN is 1, C is at least 2, S is not 0 and D is below
-   PF_DEPTH.DEPTH, the context proposes line A + S x (D + 1), and a second line
-   A + S x (D + 2) if D + 1 is also below DEPTH. D grows by the number of lines
-   proposed. A proposal that finds the candidate queue full is dropped and
-   does not count in D.
+3. With the values that rules 1 and 2 give, if CTRL.PF_EN is 1, C is at least
+   2, S is not 0 and D is below PF_DEPTH.DEPTH, the context proposes line
+   A + S x (D + 1), modulo 2 to the 34th, and a second line A + S x (D + 2),
+   also modulo 2 to the 34th, if D + 1 is also below DEPTH. D grows by the
+   number of lines proposed. A proposal that finds the candidate queue full is
+   dropped and does not count in D.
 
 Proposals enter an 8-entry candidate queue, first in, first out, and are looked
 up like requests when no fill or demand needs the pipeline. Clearing CTRL.PF_EN
@@ -288,7 +297,10 @@ prefetched stream therefore delivers at most 333 lines per 1,000 cycles.
 
 The registers are 32 bits wide, at the byte offsets in the table below, and are
 accessed on the APB port. Unused bits read 0 and are ignored on writes.
-Counters are 32 bits, count from 0 after each core reset and wrap.
+Counters are 32 bits, count from 0 after each core reset and wrap. A request
+is counted after its acceptance and before its response, a prefetch in the
+cycle in which its link request is sent, and a fill when its line is written
+into the cache.
 
 .. table:: Register map
 
@@ -308,7 +320,9 @@ Counters are 32 bits, count from 0 after each core reset and wrap.
    0x034   FILL_COUNT      RO      0            lines written into the cache
    ======  ==============  ======  ===========  ============================================
 
-An access holds ``apb_pready`` low for at most 8 ``pclk`` cycles. A transfer
+An access holds ``apb_pready`` low for at most 8 ``pclk`` cycles while
+``clk`` runs. A write to CTRL, PF_DEPTH or RESERVE and a counter read need the
+core side, so while ``clk`` is stopped they wait until it runs again. A transfer
 whose setup phase falls while ``presetn`` or its synchronizer still holds the
 APB side in reset waits until ``apb_pready`` can rise, and those cycles are not
 counted in this limit.
@@ -371,6 +385,7 @@ address or resource.
 ============
 
 With ``test_mode`` at 1 the reset synchronizers are bypassed and both resets
-act directly. With ``scan_en`` at 1 the flip-flops shift from ``scan_in`` to
+act directly. ``core_req_ready`` and ``link_rsp_ready`` then rise with
+``rst_n``. With ``scan_en`` at 1 the flip-flops shift from ``scan_in`` to
 ``scan_out`` in 16 chains, clocked by ``clk`` and ``pclk`` together. Clock
 gates are open while ``scan_en`` is 1.

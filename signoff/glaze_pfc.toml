@@ -63,7 +63,7 @@ reason = "every clock gate takes scan_en on its test enable so that shift clocks
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
-reason = "the lockup latch where a chain passes from pclk registers to clk registers, transparent while clk is low"
+reason = "the lockup latch where a chain passes from pclk registers to clk registers, clocked from the clock net of the pclk flop before it and transparent while pclk is low"
 
 [[allow]]
 what   = "unread_input"
@@ -108,7 +108,7 @@ reason = "the held configuration word is stable from its request until the ackno
 [[crossing]]
 scheme = "qualified"
 from   = ["*count_snapshot*"]
-reason = "the counter snapshot is loaded on one core edge before the acknowledge, and the APB read data loads only once the acknowledge is synchronized"
+reason = "the counter snapshot is loaded on the core edge that raises the acknowledge, and the APB read data loads only after the acknowledge has passed its two-stage synchronizer"
 
 # ------------------------------------------------------------------------------
 # Power
