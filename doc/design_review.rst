@@ -10,7 +10,7 @@ faults of the fixed plan that the protocol models showed by counterexample, and
 rows R23 and R24 were found while the RTL and the constraints were written.
 Rows R25 to R27 come from a review of the fix of R23 and of the beat line
 register, by a reader who had only the requirements, the specification and the
-change.
+change. Row R28 was found in the RTL after the layout had passed sign-off.
 
 A row is open until the run that covers it has passed. A closed row passed in
 the bench runs of the testbench on the RTL with 57 outstanding-line entries, in
@@ -290,4 +290,18 @@ reason for none, the test or run that covers it, and its status.
      - The section names the two new paths and marks the old figure as that
        of signoff_1 (section 9).
      - run signoff_2, which measures the first path at -75.2 ps at SS
+     - closed
+   * - R28
+     - CTRL is written with 0 and a write of PF_DEPTH is then under way.
+       ``presetn`` falls after the core side has raised ``config_taken``,
+       and ``clk`` stops until after the APB reset. The cleared acknowledge
+       synchronizer lets the ``pclk`` side send the reset values at once, and
+       ``config_taken``, still high from the aborted handshake, then ends the
+       new one before the core has seen its request. The core keeps PF_EN at
+       0 after ``clk`` runs again. A
+       counter read returns the sample of the aborted read in the same way.
+     - medium
+     - Both acknowledge synchronizers are left out of the APB reset
+       (section 7.1).
+     - bench runs ``reset_apb_clock_stop`` and ``reset_apb_clock_run``
      - closed
