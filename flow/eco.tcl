@@ -112,6 +112,7 @@ proc net_slew_ps {net} {
 # driver is kept only where it lowers the worst slew by the gain below, since
 # on a long branch the wire sets the slew.
 set choices {}
+set unsized {}
 foreach entry [slow_clock_nets] {
     lassign $entry slew net_name driver
     set net [$block findNet $net_name]
@@ -144,6 +145,7 @@ foreach entry [slow_clock_nets] {
     if {$best eq ""} {
         utl::warn FLW 253 [format "%s keeps %s, no larger cell gains %s ps on %s (%.1f ps)" [$driver getName] \
             [$original_master getName] $::env(ECO_CLOCK_MIN_GAIN) $net_name $slew]
+        lappend unsized $net_name $driver $slew
         continue
     }
     lappend choices $driver $best
@@ -167,6 +169,57 @@ foreach {driver master} $choices {
     utl::info FLW 254 "[$driver getName]: [[$driver getMaster] getName] to [$master getName]"
     $driver swapMaster $master
     lappend resized [$driver getName]
+}
+
+# Clock net split
+# A net that no larger driver brings under the limit is cut in two across the
+# longer side of its loads' box, as in the clock tree stage. The far half
+# takes a copy of the driver on the same input net, placed beside the driver,
+# so both halves keep the depth of the tree. signoff_8's first route left
+# 122 um of a 10-load net on M3 and M4 (73.9 ps at TT), where a BUFx24 gained
+# only 1.5 ps.
+proc load_center {iterm axis} {
+    set box [[$iterm getInst] getBBox]
+    return [expr {$axis ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}]
+}
+
+set split {}
+set clock_rule [$block findNonDefaultRule clock_spacing]
+foreach {net_name driver slew} $unsized {
+    set net   [$block findNet $net_name]
+    set input [$driver findITerm A]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {$input eq "NULL" || [llength $loads] < 2} {
+        utl::warn FLW 285 [format "%s cannot be split, %d loads (%.1f ps)" $net_name [llength $loads] $slew]
+        continue
+    }
+    set xs     [lmap iterm $loads {load_center $iterm 0}]
+    set ys     [lmap iterm $loads {load_center $iterm 1}]
+    set axis   [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lmap entry [lsort -integer -index 1 [lmap iterm $loads {list $iterm [load_center $iterm $axis]}]] {lindex $entry 0}]
+    set cut    [expr {[llength $sorted] / 2}]
+    set origin [lindex [$driver getLocation] $axis]
+    set middle [load_center [lindex $sorted $cut] $axis]
+    set far    [expr {$origin <= $middle ? [lrange $sorted $cut end] : [lrange $sorted 0 [expr {$cut - 1}]]}]
+
+    set name   eco_clock_split_[expr {[llength $split] + 1}]
+    set copy   [odb::dbInst_create $block [$driver getMaster] $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    if {$clock_rule ne "NULL"} {
+        $output setNonDefaultRule $clock_rule
+    }
+    [$copy findITerm A] connect [$input getNet]
+    [$copy findITerm Y] connect $output
+    foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    $copy setLocation {*}[$driver getLocation]
+    $copy setPlacementStatus PLACED
+    lappend split $name
+    utl::info FLW 286 [format "%s split at %.1f ps, %d of %d loads to %s" $net_name $slew \
+        [llength $far] [llength $loads] $name]
 }
 
 # ------------------------------------------------------------------------------
@@ -261,7 +314,7 @@ foreach net [$block getNets] {
         lappend unguided [$net getName]
     }
 }
-utl::info FLW 255 "$changed cells changed ($swapped in place, [llength $resized] clock drivers, $removed removed), wires of $destroyed nets destroyed, $unrouted nets to route"
+utl::info FLW 255 "$changed cells changed ($swapped in place, [llength $resized] clock drivers, [llength $split] clock nets split, $removed removed), wires of $destroyed nets destroyed, $unrouted nets to route"
 if {[llength $unguided]} {
     utl::error FLW 256 "[llength $unguided] nets without wires have no global route, [lindex $unguided 0] first"
 }
