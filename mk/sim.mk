@@ -61,7 +61,7 @@ sim: $(SIM_BIN)
 	    verdict=FAIL; failed=$$((failed + 1)); \
 	  fi; \
 	  total=$$((total + 1)); \
-	  printf '%-28s %-4s %6s s  %s\n' "$$name" "$$verdict" "$$seconds" "$$(grep -m 1 -E '^ERROR|%Error' $$log)"; \
+	  printf '%-34s %-4s %6s s  %s\n' "$$name" "$$verdict" "$$seconds" "$$(grep -m 1 -E '^ERROR|%Error' $$log)"; \
 	done < $(SIM_DIR)/selected.txt; \
 	echo "$$total runs, $$failed failed, $$(awk "BEGIN { printf \"%.1f\", $$EPOCHREALTIME - $$start }") s wall time"; \
 	[ $$total -gt 0 ] && [ $$failed -eq 0 ]

@@ -86,6 +86,7 @@ module glaze_pfc_tb;
   string  test_name   = "";
   int     seed        = 1;
   real    period_ns   = 1.0;
+  bit     clk_stopped = 1'b0;
   longint cycle       = 0;
   int     error_count = 0;
   bit     finished    = 1'b0;
@@ -178,9 +179,17 @@ module glaze_pfc_tb;
     void'(random32());
   end
 
+  // A set clk_stopped holds clk low. Its edges stay in phase with their
+  // first start, so that a restart cannot line clk up with pclk.
   initial begin
     #0.001;
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0);
+      if (!clk_stopped)
+        clk = 1'b1;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
   end
 
   initial begin
@@ -225,19 +234,21 @@ module glaze_pfc_tb;
       end
     join_none
     case (test_name)
-      "directed":     run_directed();
-      "latency":      run_latency();
-      "workload":     run_workload();
-      "fence":        run_fence();
-      "backpressure": run_backpressure();
-      "collide":      run_collide();
-      "reset_core":   run_reset_core();
-      "reset_apb":    run_reset_apb();
-      "reset_both":   run_reset_both();
-      "apb":          run_apb();
-      "stress":       run_stress();
-      "forward":      run_forward();
-      default:        fail("run", $sformatf("unknown test '%0s'", test_name));
+      "directed":             run_directed();
+      "latency":              run_latency();
+      "workload":             run_workload();
+      "fence":                run_fence();
+      "backpressure":         run_backpressure();
+      "collide":              run_collide();
+      "reset_core":           run_reset_core();
+      "reset_apb":            run_reset_apb();
+      "reset_both":           run_reset_both();
+      "reset_apb_clock_stop": run_reset_apb_clock(1'b1);
+      "reset_apb_clock_run":  run_reset_apb_clock(1'b0);
+      "apb":                  run_apb();
+      "stress":               run_stress();
+      "forward":              run_forward();
+      default:                fail("run", $sformatf("unknown test '%0s'", test_name));
     endcase
     finish_bench();
   end

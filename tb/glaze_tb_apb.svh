@@ -255,14 +255,15 @@
     pclk_rise_time = $realtime;
 
   // A reset edge that lands on a rising clock edge races the bench's own
-  // sampling, so reset edges are moved clear of both clocks.
+  // sampling, so reset edges are moved clear of both clocks. A stopped clk
+  // has no edge to avoid.
   task automatic clear_of_edges();
     real from_clk;
     real from_pclk;
     for (int tries = 0; tries < 8; tries++) begin
       from_clk  = $realtime - clk_rise_time;
       from_pclk = $realtime - pclk_rise_time;
-      if (from_clk > 0.1 * period_ns && from_clk < 0.9 * period_ns &&
+      if ((clk_stopped || (from_clk > 0.1 * period_ns && from_clk < 0.9 * period_ns)) &&
           from_pclk > 0.2 && from_pclk < PCLK_PERIOD - 0.2)
         return;
       #(0.3 * period_ns);

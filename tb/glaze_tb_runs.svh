@@ -966,6 +966,167 @@
   endtask
 
   // ===========================================================================
+  // APB resets in crossing handshakes, with clk stopped or running
+  // ===========================================================================
+
+  // Lines base to base + lines - 1 of a stride-1 stream are each fetched
+  // once, and no line past them is fetched.
+  function automatic void expect_stream(logic [33:0] base, int lines, string where);
+    int reached = -1;
+    for (int step = 0; step < lines + 8; step++)
+      if (fetch_count(base + step) > 0)
+        reached = step;
+    if (reached != lines - 1)
+      fail("prefetch", $sformatf("%0s: stream from line %09x fetched up to line +%0d, expected +%0d",
+                                 where, base, reached, lines - 1));
+    for (int step = 0; step < lines; step++)
+      if (fetch_count(base + step) != 1)
+        fail("prefetch", $sformatf("%0s: line %09x fetched %0d times, expected once",
+                                   where, base + step, fetch_count(base + step)));
+  endfunction
+
+  // one demand at a time, each answered before the next
+  task automatic send_stream(logic [33:0] base, int first, int count, int context_index);
+    for (int step = first; step < first + count; step++) begin
+      send(base + step, context_index);
+      wait_quiet();
+    end
+  endtask
+
+  // clk held low from 1 ns after presetn falls to 160 ns after it rises
+  task automatic apb_reset_window(bit stop_clock, string name, realtime launch);
+    realtime fall;
+    realtime last_rise;
+    wait (!presetn);
+    fall = $realtime;
+    if (stop_clock) begin
+      #(1.0);
+      clk_stopped = 1'b1;
+    end
+    wait (presetn);
+    if (!stop_clock) begin
+      $display("reset_apb_clock: %0s request rose at %0.3f ns, presetn low from %0.3f to %0.3f ns, clk running",
+               name, launch, fall, $realtime);
+      return;
+    end
+    last_rise = clk_rise_time;
+    #(160.0);
+    clk_stopped = 1'b0;
+    @(posedge clk);
+    $display("reset_apb_clock: %0s request rose at %0.3f ns, presetn low from %0.3f to %0.3f ns, clk stopped after its rise at %0.3f ns and started at %0.3f ns",
+             name, launch, fall, presetn_rise_time, last_rise, $realtime);
+  endtask
+
+  // The core side takes a crossing word a few clk edges after the request
+  // rises. With clk stopped its acknowledge then stays high through the APB
+  // reset, and the pclk side must not take it for the acknowledge of the
+  // handshake that it starts after the reset.
+  task automatic run_reset_apb_clock(bit stop_clock);
+    localparam real RESET_DELAY_NS = 5.0;
+    localparam real RESET_LOW_NS   = 40.0;
+    logic [33:0] base;
+    logic [31:0] hits;
+    logic [31:0] data;
+    bit          aborted;
+    bit          error;
+    int          waits;
+    int          allowance;
+    realtime     launch;
+
+    start_block();
+
+    // stream with PF_EN 0
+    write_register(REG_CTRL, 32'h0);
+    base = fresh_line() & ~34'hFF;
+    for (int step = 0; step < 6; step++)
+      send(base + step, 5);
+    wait_quiet();
+    expect_stream(base, 6, "PF_EN 0");
+    expect_register(REG_PREFETCH_COUNT, 32'h0);
+
+    // APB reset in a PF_DEPTH write
+    fork
+      begin
+        apb_write(REG_PF_DEPTH, 32'd5, aborted);
+        if (!aborted)
+          fail("reset", "PF_DEPTH write completed before presetn fell");
+      end
+      begin
+        @(posedge pclk iff apb_psel);
+        launch = $realtime;
+        #(RESET_DELAY_NS);
+        fork
+          apb_reset_pulse(RESET_LOW_NS);
+          apb_reset_window(stop_clock, "configuration", launch);
+        join
+      end
+    join
+    wait_cycles(200);
+    expect_config_reset();
+
+    // reset values in use by the core
+    base = fresh_line() & ~34'hFF;
+    send_stream(base, 0, 4, 6);
+    expect_stream(base, 6, "four demands after the APB reset");
+    read_register(REG_PREFETCH_COUNT, data);
+    $display("reset_apb_clock: clk %0s, PREFETCH_COUNT %0d after four demands of a stream",
+             stop_clock ? "stopped" : "running", data);
+    if (data != 32'd2)
+      fail("prefetch", $sformatf("PREFETCH_COUNT %0d after four demands, expected 2", data));
+    send_stream(base, 4, 4, 6);
+    expect_stream(base, 12, "eight demands after the APB reset");
+    expect_register(REG_PREFETCH_COUNT, 32'd8);
+
+    // APB reset in a HIT_COUNT read
+    // The read starts once the last handshake is idle, so that its request
+    // rises on the pclk edge of its setup phase.
+    read_register(REG_HIT_COUNT, hits);
+    repeat (6) @(posedge pclk);
+    fork
+      begin
+        apb_read(REG_HIT_COUNT, data, aborted);
+        if (!aborted)
+          fail("reset", "HIT_COUNT read completed before presetn fell");
+      end
+      begin
+        @(posedge pclk iff apb_psel);
+        launch = $realtime;
+        fork
+          begin
+            #(RESET_DELAY_NS);
+            apb_reset_pulse(RESET_LOW_NS);
+            allowance = wait_allowance();
+            apb_transfer(1'b0, REG_HIT_COUNT, 32'h0, data, error, waits, aborted);
+            if (aborted || error)
+              fail("reset", "HIT_COUNT read after the APB reset aborted or in error");
+            if (stop_clock && clk_stopped)
+              fail("reset", "HIT_COUNT read completed while clk was stopped");
+            if (!stop_clock && waits > APB_WAIT_LIMIT + allowance)
+              fail("apb", $sformatf("HIT_COUNT read after the APB reset took %0d wait states", waits));
+            if (data !== hits + 1)
+              fail("reset", $sformatf("HIT_COUNT read %0d after the APB reset, expected a fresh sample of %0d",
+                                      data, hits + 1));
+            $display("reset_apb_clock: clk %0s, HIT_COUNT %0d after %0d wait states, %0d before the reset",
+                     stop_clock ? "stopped" : "running", data, waits, hits);
+          end
+          apb_reset_window(stop_clock, "counter", launch);
+
+          // The aborted read samples by the third clk edge, so this hit is
+          // counted only in a sample taken after it.
+          begin
+            repeat (3) @(posedge clk);
+            send(base + 7, 7);
+          end
+        join
+      end
+    join
+    wait_quiet();
+    expect_register(REG_HIT_COUNT, hits + 1);
+    check_counter_totals("after the APB resets");
+    finish_run();
+  endtask
+
+  // ===========================================================================
   // Registers, counters and mid-traffic changes
   // ===========================================================================
 
