@@ -69,9 +69,7 @@
       "+test=reset_both +seed=9",
       "+test=apb +seed=10",
       "+test=stress +seed=11",
-      "+test=forward +seed=12",
-      "+test=reset_apb_clock_stop +seed=13",
-      "+test=reset_apb_clock_run +seed=13"
+      "+test=forward +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

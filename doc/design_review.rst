@@ -303,5 +303,5 @@ reason for none, the test or run that covers it, and its status.
      - medium
      - Both acknowledge synchronizers are left out of the APB reset
        (section 7.1).
-     - bench runs ``reset_apb_clock_stop`` and ``reset_apb_clock_run``
+     - bench run ``reset_apb``, with ``clk`` stopped and running
      - closed

@@ -888,6 +888,11 @@
     stop_traffic();
     wait_quiet();
     check_counter_totals("after the APB resets");
+
+    // in crossing handshakes, clk running then stopped
+    rsp_ready_percent = 100;
+    reset_apb_clock_case(1'b0);
+    reset_apb_clock_case(1'b1);
     finish_run();
   endtask
 
@@ -985,6 +990,25 @@
                                    where, base + step, fetch_count(base + step)));
   endfunction
 
+  // The expected stream reaches 12 lines and expect_stream looks 8 past it.
+  localparam int STREAM_SPAN = 20;
+
+  // aligned base of unused lines
+  function automatic logic [33:0] fresh_stream_base(int lines);
+    logic [33:0] base;
+    bit          clear;
+    do begin
+      base  = fresh_line() & ~34'hFF;
+      clear = 1'b1;
+      for (int step = 0; step < lines; step++)
+        if (used_lines.exists(base + step) || fetch_count(base + step) > 0)
+          clear = 1'b0;
+    end while (!clear);
+    for (int step = 0; step < lines; step++)
+      used_lines[base + step] = 1'b1;
+    return base;
+  endfunction
+
   // one demand at a time, each answered before the next
   task automatic send_stream(logic [33:0] base, int first, int count, int context_index);
     for (int step = first; step < first + count; step++) begin
@@ -1021,11 +1045,15 @@
   // rises. With clk stopped its acknowledge then stays high through the APB
   // reset, and the pclk side must not take it for the acknowledge of the
   // handshake that it starts after the reset.
-  task automatic run_reset_apb_clock(bit stop_clock);
+  //
+  // Counters are kept over an APB reset, so each check is a difference from a
+  // count read before its step. The block must be quiet on entry.
+  task automatic reset_apb_clock_case(bit stop_clock);
     localparam real RESET_DELAY_NS = 5.0;
     localparam real RESET_LOW_NS   = 40.0;
     logic [33:0] base;
     logic [31:0] hits;
+    logic [31:0] prefetches;
     logic [31:0] data;
     bit          aborted;
     bit          error;
@@ -1033,16 +1061,17 @@
     int          allowance;
     realtime     launch;
 
-    start_block();
+    wait_quiet();
 
     // stream with PF_EN 0
     write_register(REG_CTRL, 32'h0);
-    base = fresh_line() & ~34'hFF;
+    read_register(REG_PREFETCH_COUNT, prefetches);
+    base = fresh_stream_base(STREAM_SPAN);
     for (int step = 0; step < 6; step++)
       send(base + step, 5);
     wait_quiet();
     expect_stream(base, 6, "PF_EN 0");
-    expect_register(REG_PREFETCH_COUNT, 32'h0);
+    expect_register(REG_PREFETCH_COUNT, prefetches);
 
     // APB reset in a PF_DEPTH write
     fork
@@ -1065,17 +1094,19 @@
     expect_config_reset();
 
     // reset values in use by the core
-    base = fresh_line() & ~34'hFF;
+    read_register(REG_PREFETCH_COUNT, prefetches);
+    base = fresh_stream_base(STREAM_SPAN);
     send_stream(base, 0, 4, 6);
     expect_stream(base, 6, "four demands after the APB reset");
     read_register(REG_PREFETCH_COUNT, data);
-    $display("reset_apb_clock: clk %0s, PREFETCH_COUNT %0d after four demands of a stream",
-             stop_clock ? "stopped" : "running", data);
-    if (data != 32'd2)
-      fail("prefetch", $sformatf("PREFETCH_COUNT %0d after four demands, expected 2", data));
+    $display("reset_apb_clock: clk %0s, PREFETCH_COUNT +%0d after four demands of a stream",
+             stop_clock ? "stopped" : "running", data - prefetches);
+    if (data - prefetches != 32'd2)
+      fail("prefetch", $sformatf("PREFETCH_COUNT rose by %0d after four demands, expected 2",
+                                 data - prefetches));
     send_stream(base, 4, 4, 6);
     expect_stream(base, 12, "eight demands after the APB reset");
-    expect_register(REG_PREFETCH_COUNT, 32'd8);
+    expect_register(REG_PREFETCH_COUNT, prefetches + 32'd8);
 
     // APB reset in a HIT_COUNT read
     // The read starts once the last handshake is idle, so that its request
@@ -1122,7 +1153,12 @@
     join
     wait_quiet();
     expect_register(REG_HIT_COUNT, hits + 1);
-    check_counter_totals("after the APB resets");
+    check_counter_totals(stop_clock ? "after the resets with clk stopped" : "after the resets with clk running");
+  endtask
+
+  task automatic run_reset_apb_clock(bit stop_clock);
+    start_block();
+    reset_apb_clock_case(stop_clock);
     finish_run();
   endtask
 
