@@ -67,13 +67,45 @@ utl::info FLW 294 "$markers violations of the ECO route, wires of $freed nets de
 # ------------------------------------------------------------------------------
 # Detailed route
 # ------------------------------------------------------------------------------
+# The router can stop on a pin that its new wires have left without an access
+# point (DRT-1231). That pin's net loses its wires too, and the route is run
+# again, as in the ECO stage.
 set violations 0
 if {$freed > 0} {
     set_thread_count $::env(ECO_DROUTE_THREADS)
-    tee -file $out/detailed_route.rpt -variable route_log [list detailed_route \
-        -droute_end_iter $::env(ECO_END_ITERATION) \
-        -output_drc $out/drc.rpt \
-        -verbose 1]
+    for {set attempt 1} {1} {incr attempt} {
+        set status [catch {tee -quiet -variable route_log [list detailed_route \
+            -droute_end_iter $::env(ECO_END_ITERATION) \
+            -output_drc $out/drc.rpt \
+            -verbose 1]} message]
+        set channel [open $out/detailed_route_$attempt.rpt w]
+        puts $channel $route_log
+        close $channel
+        if {!$status} {
+            break
+        }
+
+        set pins [lmap {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {set pin}]
+        if {[llength $pins] == 0 || $attempt > $::env(ECO_ACCESS_RETRIES)} {
+            utl::error FLW 287 "detailed route stopped on attempt $attempt: $message"
+        }
+        set freed_before $freed
+        foreach pin [lsort -unique $pins] {
+            set iterm [$block findITerm $pin]
+            if {$iterm eq "NULL"} {
+                utl::error FLW 288 "pin $pin of the router's message is not in the block"
+            }
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                utl::warn FLW 289 "[$net getName] loses its wires, its pin $pin has no access point"
+                odb::dbWire_destroy [$net getWire]
+                incr freed
+            }
+        }
+        if {$freed == $freed_before} {
+            utl::error FLW 297 "detailed route stopped on attempt $attempt at pins whose nets have no wires left"
+        }
+    }
     set violations [drt::detailed_route_num_drvs]
     set_thread_count $::env(BACKEND_THREADS)
 }

@@ -69,7 +69,7 @@ export REROUTE_INPUT REROUTE_DRC
 
 $(BUILD)/reroute/inputs.sha: $(REROUTE_INPUT) $(REROUTE_DRC) FORCE
 	@$(BACKEND_HASH) $@ $(filter-out FORCE,$^) flow/eco_reroute.tcl \
-	    -- $(call backend_settings,BACKEND_THREADS ECO_DROUTE_THREADS ECO_END_ITERATION $(BACKEND_COMMON))
+	    -- $(call backend_settings,BACKEND_THREADS ECO_DROUTE_THREADS ECO_END_ITERATION ECO_ACCESS_RETRIES $(BACKEND_COMMON))
 
 $(BUILD)/reroute/glaze_pfc.odb: $(BUILD)/reroute/inputs.sha
 	@mkdir -p $(@D)
