@@ -13,28 +13,27 @@ The figures in these notes come from sign-off run signoff_7 of release 1.3,
 which ``make signoff`` made at commit 6db700f, and from the hand-off views
 built from its final database. The run went through the detailed route of run
 route_9, the ECO stage of run eco_9, the reroute stage of run reroute_1 and
-the Vt swap stage of run swap_3. Its build folder was empty at commit 778dbf0
-and was moved to 6db700f before the ECO stage. Every earlier stage kept its
-content stamp through the move, so its database is the one that a clean build
-of 6db700f writes. Sign-off gave SIGNOFF PASS, with 27 checks passed and none
-failed, and every own check of ``make signoff`` passed, among them
-``make check-clocks`` and the shift simulation through the 16 chains. The
-block is therefore signed off at release 1.3. Since release 1.1 (commit
-89ceeaf), whose run signoff_5 missed setup at SS by 2.5 ps, a Vt swap stage
-repairs setup on the final wires, as the run records swap_1 and signoff_6
-describe.
+the Vt swap stage of run swap_3. Sign-off gave SIGNOFF PASS, with 27 checks
+passed and none failed, and every own check of ``make signoff`` passed, among
+them ``make check-clocks`` and the shift simulation through the 16 chains.
 
-Release 1.3 changes the flow and leaves the RTL and the limits as they were.
-Placement no longer runs the mirroring step, and every stage prints a digest
-of its placement and wires. Two builds of the commit gave equal digests at
-every stage. In release 1.2 the ECO stage destroyed every signal wire after
-its repair and routed the whole block again. In release 1.3 it routes only the
-nets that it changes and keeps every other wire, and make routes the whole
-block only if that route fails. The stage reads the parasitics of the routed
-wires from an extraction run in a separate session, because extraction
-rewrites the wires in memory. A new reroute stage follows the ECO stage. It
-destroys the wires of every signal net at a violation that the ECO route left
-and routes those nets again. The Vt swap stage is unchanged.
+The RTL has since changed in one place. The configuration and counter
+acknowledge synchronizers are not reset by ``presetn``, so that an APB reset
+with ``clk`` stopped no longer leaves the core on its old configuration
+(*Glaze-PFC design review*, row R28). Section 3.3 describes the block with
+this change. Its layout, run signoff_8, has not passed sign-off. Slew is over
+the library's limit at 15 clock gate test enable pins, and every other check
+of sign-off passed. The views described here are therefore those of
+release 1.3.
+
+The flow places without a mirroring step, and every stage prints a digest of
+its placement and wires. The ECO stage routes only the nets that it changes
+and keeps every other wire, and make routes the whole block only if that
+route fails. The stage reads the parasitics of the routed wires from an
+extraction run in a separate session, because extraction rewrites the wires
+in memory. A reroute stage follows the ECO stage. It destroys the wires of
+every signal net at a violation that the ECO route left and routes those
+nets again. A Vt swap stage then repairs setup on the final wires.
 
 Setup, hold, slew and capacitance are met in both modes at every corner. The
 worst setup slack is +5.2 ps at SS, at ``fill_request_line[2]``, and the worst

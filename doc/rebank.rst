@@ -17,7 +17,10 @@ The block passed that run (SIGNOFF PASS), with setup and hold met at every
 corner and the layout passing sign-off's routing, DRC and LVS checks. The
 P4 to P5 path and the session lines quoted in section 2 come from the final
 database of signoff_6 (release 1.2, commit 05a0e99), because that timing
-session has not been run on signoff_7.
+session has not been run on signoff_7. The RTL has changed since release 1.3
+only in the APB crossing (*Glaze-PFC design review*, row R28), which leaves
+the array, its paths and the hit latency as they were. The layout of that
+change (run signoff_8) has not passed sign-off.
 
 
 1 Arrays compared

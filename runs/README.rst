@@ -60,6 +60,13 @@ standard-cell area, without taps and macros.
    reroute_1     reroute         +4.6      0           +4.8        --        0      10,827
    swap_3        Vt swap         +5.1      0           +4.8        --        0      10,827
    signoff_7     sign-off        +5.2      0           +3.7        0         0      10,827
+   route_10      detailed route  +0.1      0           -4.0        0         0      11,060
+   eco_10        stopped         --        --          --          --        --     --
+   eco_11        ECO             +9.1      0           -1.4        --        1,364  11,069
+   reroute_2     stopped         --        --          --          --        --     --
+   reroute_3     reroute         +1.8      0           +0.3        --        480    11,069
+   swap_4        Vt swap         +8.7      0           +0.3        --        480    11,069
+   signoff_8     sign-off        +8.7      0           +0.3        0         0      11,069
    ============  ==============  ========  ==========  ==========  ========  =====  ==========
 
 A dash marks a figure that the run did not produce. The WNS of place_1 is the
@@ -92,4 +99,11 @@ route_9, eco_9, reroute_1 and swap_3 are the stages of the release build of
 1.3 (record signoff_7). route_9 is read on its global route, eco_9 by its own
 extraction after its route, and reroute_1 and swap_3 by the swap stage's
 extraction before and after its swap. signoff_7 is the sign-off of
-release 1.3, which passed.
+release 1.3, which passed. route_10 to signoff_8 are the stages of the build of
+the acknowledge synchronizer change (record signoff_8). route_10 is read on
+its global route and eco_11 by its own extraction after its route. eco_10
+was stopped before its route, and reroute_2 stopped on a pin without an
+access point. reroute_3 and swap_4 are read by the swap stage's extraction
+before and after its swap, and the DRC column gives the markers that the
+reroute's router left. signoff_8 failed on slew at 15 pins (record
+signoff_8).

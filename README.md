@@ -17,45 +17,32 @@ it, and the clock wires on M5 (vertical) and M6 (horizontal).
 
 ## Status
 
-Release 1.3 is commit 6db700f. Two builds, each started in a clean
-checkout with an empty build folder at eight threads, gave equal placement
-and wire digests at every stage from synthesis to the final database, and
-so the same block. Its release run, signoff_7, is one of the two, which
-went on through the hand-off views, `signoff run --record` and every own
-check.
-The block is **signed off** at release 1.3. signoff_7 gives SIGNOFF PASS
-for `glaze_pfc` with 27 checks passed and none failed, every own check
-passes, and `signoff/pending` is empty. Its DRC deck ran on 69 of the die's
-345 windows, and power, IR drop and the paths through the macros are
-estimates on the typical-only SRAM views.
+The RTL at HEAD differs from that of the last signed-off layout in one
+place. The configuration and counter acknowledge synchronizers are not reset
+by `presetn` (design review row R28), so that an APB reset with `clk`
+stopped no longer leaves the core on its old configuration. The block at
+HEAD is **not signed off**. Its layout, run signoff_8 at commit cc9ba5f,
+gives SIGNOFF FAIL with 26 checks passed. Setup (+8.7 ps at SS), hold
+(+0.3 ps at FF), routing, DRC and LVS pass. Slew fails at 15 clock gate test
+enable pins of the fill buffers (339 ps at FF against 320 ps), on a
+`scan_en` branch that the ECO stage's repair buffered without seeing its
+wires. `signoff/pending` lists the miss, and the run record signoff_8 gives
+its cause and the next fix. check-clocks, scan-shift and the hand-off views
+of signoff_8 were not judged.
 
-Both builds started at commit 778dbf0, whose ECO stage failed (run record
-eco_9). They were moved forward to c2423ff and then to 6db700f, whose flow
-changes touch only the ECO stage and add the reroute stage, and make redid
-the stages from the ECO on. Every earlier
-stage kept its content stamp, so the databases are those of a clean build
-of 6db700f, but no single clean build of 6db700f has run from end to end.
-
-Release 1.3 makes the build repeat and the ECO keep its wires. The placement
-stage no longer mirrors cells, because that step's order followed the
-session's memory and the next legalization undid it (run record place_10).
-The ECO stage routes only the nets that it changes (52 in signoff_7) and
-keeps the wires of the other 69,902, and a new reroute stage gives new
-wires to the nets at the violations that this route leaves. Setup moved by
-0.8 ps over the ECO stage's route, against 2.6 to 11.3 ps for the
-whole-block route of release 1.2 (run record eco_9). The routed wires still
-read setup at SS 40 ps worse than the global route (-40.1 against -0.5 ps,
-on the beat line select), so the ECO stage starts far from a few
-picoseconds, and the two proposals tried against that gap did not help
-(run records route_8 and signoff_7).
-
-Release 1.2 (commit 05a0e99, run signoff_6) was signed off with the ECO
-stage routing the whole block again after its repair.
+Release 1.3 (commit 6db700f, run signoff_7) is the last layout that gave
+SIGNOFF PASS, with 27 checks passed, every own check passing and
+`signoff/pending` empty. Its RTL still resets both acknowledge synchronizers
+with `presetn`. The picture, the targets table below and the hand-off views
+described in the integration notes are those of signoff_7. Its DRC deck ran
+on 69 of the die's 345 windows, and power, IR drop and the paths through the
+macros are estimates on the typical-only SRAM views.
 
 The RTL was frozen at commit 353b665 with a die of 225.234 x 141.210 um
-(31,805 um2). Two changes followed, each with its reason: the OLT line is
-registered at beat 0 (the setup miss of signoff_1), and a waiting forward
-takes a pipeline slot every 16 cycles (review row R23).
+(31,805 um2). Three changes followed, each with its reason: the OLT line is
+registered at beat 0 (the setup miss of signoff_1), a waiting forward takes
+a pipeline slot every 16 cycles (review row R23), and the acknowledge
+synchronizers left the APB reset (review row R28).
 
 ## Targets and results
 
@@ -140,11 +127,7 @@ Each stage is redone only when the content of its inputs changes. `build/` is
 never committed. Every stage ends by printing a digest of its database's
 placement and of its wires, and the placement stage also one after each of
 its steps, so that two builds can be compared stage by stage from their logs
-or with `make digests`. Runs signoff_2 and signoff_3 were made with `FINAL_INPUT`
-naming the routed database, which skips the ECO stage, and signoff_4,
-signoff_5 and signoff_6 ran every stage from a clean checkout. signoff_7
-started from a clean checkout and was moved forward twice at the ECO stage,
-as the status above says.
+or with `make digests`.
 
 ## Documents
 
