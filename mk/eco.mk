@@ -81,6 +81,33 @@ reroute: $(BUILD)/reroute/glaze_pfc.odb
 .PHONY: reroute
 
 # ------------------------------------------------------------------------------
+# Load splits at the slew violations of the rerouted wires
+# ------------------------------------------------------------------------------
+# A net over its slew limit on its routed wires has its far loads moved to a
+# new buffer of this cell.
+export SLEW_SPLIT_BUFFER = BUFx12f_ASAP7_75t_L
+
+SLEW_INPUT ?= $(BUILD)/reroute/glaze_pfc.odb
+export SLEW_INPUT
+
+$(BUILD)/slew/inputs.sha: $(SLEW_INPUT) $(BUILD)/kit/manifest.sha FORCE
+	@$(BACKEND_HASH) $@ $(filter-out FORCE,$^) flow/eco_slew.tcl flow/eco_timing.tcl flow/extract.tcl flow/libs.tcl \
+	    flow/reports.tcl $(DESIGN_SDC) \
+	    -- $(call backend_settings,BACKEND_% SLEW_% ECO_DROUTE_THREADS ECO_END_ITERATION ECO_ACCESS_RETRIES \
+	       ROUTE_SIGNAL_LAYERS ROUTE_CLOCK_LAYERS ROUTE_LAYER_ADJUSTMENT CLOCKS_SLEW_% VIEWS_RCX_RULES SCAN_ENABLE \
+	       $(BACKEND_COMMON))
+
+$(BUILD)/slew/glaze_pfc.odb: $(BUILD)/slew/inputs.sha
+	@mkdir -p $(@D)
+	EXTRACT_ODB=$(SLEW_INPUT) EXTRACT_SPEF=$(@D)/rerouted.spef $(BACKEND_OPENROAD) flow/extract.tcl > $(@D)/extract.log 2>&1
+	SLEW_SPEF=$(@D)/rerouted.spef $(BACKEND_OPENROAD) flow/eco_slew.tcl > $(@D)/slew.log 2>&1
+	@$(call stage_digest,$@,slew)
+
+slew: $(BUILD)/slew/glaze_pfc.odb
+
+.PHONY: slew
+
+# ------------------------------------------------------------------------------
 # Vt swaps on the ECO stage's wires
 # ------------------------------------------------------------------------------
 # Setup paths within this margin in ps of their SDC limit at SS are repaired
@@ -90,7 +117,7 @@ reroute: $(BUILD)/reroute/glaze_pfc.odb
 # rounding between the two.
 export SWAP_SETUP_MARGIN = 5
 
-SWAP_INPUT ?= $(BUILD)/reroute/glaze_pfc.odb
+SWAP_INPUT ?= $(BUILD)/slew/glaze_pfc.odb
 export SWAP_INPUT
 
 $(BUILD)/swap/inputs.sha: $(SWAP_INPUT) $(BUILD)/kit/manifest.sha FORCE

@@ -100,7 +100,7 @@ pictures: $(BUILD)/place/glaze_pfc.odb
 # Digests of every stage built so far
 # ------------------------------------------------------------------------------
 DIGEST_FILES = synth/glaze_pfc floorplan/glaze_pfc pdn/glaze_pfc scan/glaze_pfc place/steps place/glaze_pfc \
-               stitch/glaze_pfc cts/glaze_pfc route/global route/glaze_pfc eco/glaze_pfc reroute/glaze_pfc \
+               stitch/glaze_pfc cts/glaze_pfc route/global route/glaze_pfc eco/glaze_pfc reroute/glaze_pfc slew/glaze_pfc \
                swap/glaze_pfc final/glaze_pfc
 
 digests:
