@@ -67,18 +67,21 @@ standard-cell area, without taps and macros.
    reroute_3     reroute         +1.8      0           +0.3        --        480    11,069
    swap_4        Vt swap         +8.7      0           +0.3        --        480    11,069
    signoff_8     sign-off        +8.7      0           +0.3        0         0      11,069
+   slew_1        slew            +1.8      0           +0.3        --        0      11,070
+   swap_5        Vt swap         +8.7      0           +0.3        --        0      11,070
+   signoff_9     sign-off        +8.7      0           +0.3        0         0      11,070
    ============  ==============  ========  ==========  ==========  ========  =====  ==========
 
 A dash marks a figure that the run did not produce. The WNS of place_1 is the
 last value of ``repair_timing`` on the placement estimate, cts_2 is read on
 placement estimates with the tree built, and place, route, cts_3 and cts_4
-runs on the parasitics of the global route. signoff_1 to signoff_7 are read by the
+runs on the parasitics of the global route. signoff_1 to signoff_9 are read by the
 sign-off command on extracted parasitics, where hold is the worst of SS and FF.
 The DRC column gives the router's violation count. In signoff_4 the sign-off
 deck found markers of four rules and over 34,000 routing rule markers, which
 sign-off relates to the patch wires that the ECO stage dropped (run record
 signoff_4).
-``runs/signoff.csv`` holds the figures of signoff_7, the run of release 1.3,
+``runs/signoff.csv`` holds the figures of signoff_9, the last signed-off run,
 as ``signoff run --record`` wrote them. eco_2 ran on
 the database of route_1 and was stopped in its detailed route, and eco_3 on
 that of route_3 ended in a crash of the router. eco_4 and eco_5 are read by the stage's
@@ -106,4 +109,7 @@ was stopped before its route, and reroute_2 stopped on a pin without an
 access point. reroute_3 and swap_4 are read by the swap stage's extraction
 before and after its swap, and the DRC column gives the markers that the
 reroute's router left. signoff_8 failed on slew at 15 pins (record
-signoff_8).
+signoff_8). slew_1, swap_5 and signoff_9 are the same build moved on to the
+slew stage (record signoff_9). slew_1 and swap_5 are read by the swap stage's
+extraction before and after its swap, and the DRC column of slew_1 gives the
+violations that the slew stage's router left. signoff_9 passed.
