@@ -9,22 +9,14 @@ accelerator carries eight of them, one per scale-up port. The cores abut its
 west edge, the link layer its east edge, and the APB, test, clock and reset
 pins sit on its south edge.
 
-The figures in these notes come from sign-off run signoff_7 of release 1.3,
-which ``make signoff`` made at commit 6db700f, and from the hand-off views
-built from its final database. The run went through the detailed route of run
-route_9, the ECO stage of run eco_9, the reroute stage of run reroute_1 and
-the Vt swap stage of run swap_3. Sign-off gave SIGNOFF PASS, with 27 checks
-passed and none failed, and every own check of ``make signoff`` passed, among
-them ``make check-clocks`` and the shift simulation through the 16 chains.
-
-The RTL has since changed in one place. The configuration and counter
-acknowledge synchronizers are not reset by ``presetn``, so that an APB reset
-with ``clk`` stopped no longer leaves the core on its old configuration
-(*Glaze-PFC design review*, row R28). Section 3.3 describes the block with
-this change. Its layout, run signoff_8, has not passed sign-off. Slew is over
-the library's limit at 15 clock gate test enable pins, and every other check
-of sign-off passed. The views described here are therefore those of
-release 1.3.
+The figures in these notes come from sign-off run signoff_9, which
+``make signoff`` made at commit 8d49c33, and from the hand-off views built
+from its final database. The run went through the detailed route of run
+route_10, the ECO stage of run eco_11, the reroute stage of run reroute_3,
+the slew stage of run slew_1 and the Vt swap stage of run swap_5. Sign-off
+gave SIGNOFF PASS, with 27 checks passed and none failed, and every own check
+of ``make signoff`` passed, among them ``make check-clocks`` and the shift
+simulation through the 16 chains.
 
 The flow places without a mirroring step, and every stage prints a digest of
 its placement and wires. The ECO stage routes only the nets that it changes
@@ -33,21 +25,27 @@ route fails. The stage reads the parasitics of the routed wires from an
 extraction run in a separate session, because extraction rewrites the wires
 in memory. A reroute stage follows the ECO stage. It destroys the wires of
 every signal net at a violation that the ECO route left and routes those
-nets again. A Vt swap stage then repairs setup on the final wires.
+nets again. A slew stage then extracts the wires again, and a net that reads
+over its slew limit has the half of its loads away from the driver moved to
+a new buffer at their centre. A Vt swap stage last repairs setup on the
+final wires.
 
 Setup, hold, slew and capacitance are met in both modes at every corner. The
-worst setup slack is +5.2 ps at SS, at ``fill_request_line[2]``, and the worst
-hold slack is +3.7 ps at FF in the shift mode (+4.9 ps in the functional
-mode). On the extracted wires of the detailed route the ECO stage (run eco_9)
-read -40.1 ps of setup at SS. It changed 17 cells, and its route of 52 nets
-left +4.4 ps on its own extraction, 0.8 ps below its reading before the route.
-The reroute stage (run reroute_1) gave new wires to the 54 nets at the 77
-violations that the ECO route left, and the router left none. On its own
-extraction of the rerouted database the Vt swap stage (run swap_3) read
-+4.6 ps and took it to +5.15 ps, the reading that sign-off gives, by swapping
-one cell (``_089097_``, an ``OR3x1``) from LVT to SLVT. Routing, DRC and LVS
-pass. Figures that rest on the typical-only SRAM views are marked as
-estimates.
+worst setup slack is +8.7 ps at SS, from ``allocate_valid`` to a waiter list
+entry (``u_waiters.g_waiter[34].entry_next[4]``). The worst hold slack is
++0.26 ps at FF in both modes, from the fill buffer data ``u_fill.data[901]``
+to ``wd_in[5]`` of the data macro of bank 6, a path whose hold time comes from
+the typical-only macro view. On the extracted wires of the detailed route the
+ECO stage (run eco_11) read -39.7 ps of setup at SS and five clock tree pins
+over 60 ps at TT. It changed 192 cells and split one clock net, and its route
+of 433 nets left +9.1 ps on its own extraction. The reroute stage (run
+reroute_3) gave new wires to the 819 nets at the violations that the ECO
+route left. The slew stage (run slew_1) split one ``scan_en`` branch of 63
+clock gate test enables, whose routed wire had taken it to 339 ps at FF, and
+on its extraction the Vt swap stage (run swap_5) read +1.8 ps and took it to
++8.7 ps, the reading that sign-off gives, by swapping one cell
+(``_060686_``, an ``AOI211x1``) from LVT to SLVT. Routing, DRC and LVS pass.
+Figures that rest on the typical-only SRAM views are marked as estimates.
 
 
 1 Abstract
@@ -69,26 +67,26 @@ gives it. The die and core sizes were fixed with the RTL.
    core                        220.914 x 136.890 um
    core margin                 2.16 um on every side
    aspect ratio                1.595
-   routed utilization          56.3% (signoff_7)
+   routed utilization          57.1% (signoff_9)
    ==========================  ======================
 
 The block uses M1 to M7, and M8 and M9 are left to the power grid of the
-chip. The routed wire of signoff_7 lies on the layers below, as the table
+chip. The routed wire of signoff_9 lies on the layers below, as the table
 gives it.
 
-.. table:: Routed wire by layer (signoff_7)
+.. table:: Routed wire by layer (signoff_9)
 
    =====  ===========  ====================================
    Layer  Length (um)  Use in the block
    =====  ===========  ====================================
    M1     0            cell pins and rails
-   M2     132,294      signals, rails
-   M3     199,839      signals
-   M4     163,128      signals, clocks, west and east pins
-   M5     44,357       signals, clocks, south pins, straps
-   M6     71,593       signals, clocks, west and east pins,
+   M2     136,404      signals, rails
+   M3     203,197      signals
+   M4     170,253      signals, clocks, west and east pins
+   M5     46,705       signals, clocks, south pins, straps
+   M6     78,945       signals, clocks, west and east pins,
                        straps
-   M7     1,186        signals, clocks, supply straps
+   M7     1,335        signals, clocks, supply straps
    M8     0            none, chip grid
    M9     0            none, chip grid
    =====  ===========  ====================================
@@ -97,7 +95,7 @@ gives it.
 --------
 
 No pin is placed on the north edge, which the data array meets. The table
-below gives the pins of each interface as the LEF abstract of signoff_7 places
+below gives the pins of each interface as the LEF abstract of signoff_9 places
 them.
 
 .. table:: Pin placement
@@ -105,17 +103,17 @@ them.
    =============================================  =====  ======  ====  ==================
    Interface                                      Edge   Layers  Pins  Span along edge
    =============================================  =====  ======  ====  ==================
-   ``core_req_*``, ``core_rsp_*``                 west   M4, M6  573   y 18.5 to 140.4 um
-   ``link_req_*``, ``link_rsp_*``                 east   M4, M6  307   y 14.2 to 134.7 um
-   ``apb_*``                                      south  M5      81    x 0.8 to 80.4 um
-   ``rst_n``, ``test_mode``, ``pclk``,            south  M5      4     x 59.9 to 62.3 um
+   ``core_req_*``, ``core_rsp_*``                 west   M4, M6  573   y 9.6 to 140.4 um
+   ``link_req_*``, ``link_rsp_*``                 east   M4, M6  307   y 16.8 to 130.7 um
+   ``apb_*``                                      south  M5      81    x 0.8 to 45.5 um
+   ``rst_n``, ``test_mode``, ``pclk``,            south  M5      4     x 23.0 to 25.1 um
    ``presetn``
    ``clk``                                        south  M5      1     x 112.6 um
-   ``scan_in``, ``scan_out``, ``scan_en``         south  M5      33    x 2.9 to 221.4 um
+   ``scan_in``, ``scan_out``, ``scan_en``         south  M5      33    x 2.9 to 217.4 um
    =============================================  =====  ======  ====  ==================
 
-The west edge holds 317 pins on M4 and 256 on M6, and the east edge 195 on M4
-and 112 on M6. Each scan pin stands on the M5 track of the south edge nearest
+The west edge holds 345 pins on M4 and 228 on M6, and the east edge 181 on M4
+and 126 on M6. Each scan pin stands on the M5 track of the south edge nearest
 the flop that it serves, so the scan pins are spread along the whole edge.
 
 1.3 Keep-outs
@@ -123,7 +121,7 @@ the flop that it serves, so the scan pins are spread along the whole edge.
 
 The abstract obstructs M1 to M7 over the whole outline. The chip therefore
 routes no signal over the block on those layers and places no cell inside it.
-Note that the obstruction rectangles of signoff_7 end at y = 140.729 um, the
+Note that the obstruction rectangles of signoff_9 end at y = 140.639 um, the
 top of the block shapes, and not at the die edge. The abstract also obstructs
 the four Vt implant layers (LVTN, LVTP, SLVTN and SLVTP) over the same area.
 The block needs no keep-out outside its outline. The internal keep-outs (15 um
@@ -176,26 +174,26 @@ section 2.3 no longer holds.
 The limit is 3% of the supply on each rail, 21 mV at the typical 0.7 V,
 measured from the M7 feed points at full load with the macros at their stated
 power. The drop in the chip grid above the feed points adds to the block's.
-The table below gives what the block uses of the limit in signoff_7, with the
+The table below gives what the block uses of the limit in signoff_9, with the
 power of the sustained workload (``+test=workload``, functional mode, TT)
 that it was analysed at. All figures in it are estimates, because they rest
 on the typical-only SRAM views and the stated macro powers.
 
-.. table:: Drop and power (signoff_7, estimates)
+.. table:: Drop and power (signoff_9, estimates)
 
    ===================================  ==========================
    Figure                               Value
    ===================================  ==========================
    VDD drop                             12.6 mV, 1.80%
-   VSS drop                             17.8 mV, 2.55%
+   VSS drop                             17.8 mV, 2.54%
    left of 21 mV for the chip grid      8.4 mV on VDD, 3.2 mV on
                                         VSS
    worst point                          at the tag macros
-   power at the workload                64.6 mW
-   of which macros                      40.8 mW
-   of which clock tree                  5.5 mW
+   power at the workload                64.7 mW
+   of which macros                      40.9 mW
+   of which clock tree                  5.6 mW
    of which sequential cells            7.3 mW
-   of which combinational cells         10.9 mW
+   of which combinational cells         11.0 mW
    ===================================  ==========================
 
 
@@ -228,33 +226,35 @@ In ``func``, ``scan_en`` and ``test_mode`` must be held at 0. In ``shift``,
 The block registers see each clock edge later than the block pin by the
 insertion delay in the table below, and the chip tree must balance the chip
 sinks against them. The figures are those of ``make check-clocks`` on the
-final database of signoff_7 in the ``func`` mode, with the arrival of each
+final database of signoff_9 in the ``func`` mode, with the arrival of each
 register taken midway between early and late.
 
-.. table:: Insertion delay at the register clock pins (signoff_7)
+.. table:: Insertion delay at the register clock pins (signoff_9)
 
    ========  ======  =====  ==========  ==========  ==========  ===========  ==============
    Clock     Corner  Sinks  Least (ps)  Mean (ps)   Most (ps)   Spread (ps)  Port regs (ps)
    ========  ======  =====  ==========  ==========  ==========  ===========  ==============
-   ``clk``   SS      15227  245.8       271.3       294.9       49.1         20.4
-   ``clk``   TT      15227  188.6       207.5       226.4       37.9         17.7
-   ``clk``   FF      15227  154.9       171.4       188.7       33.9         16.6
-   ``pclk``  SS      82     99.9        103.9       106.7       6.8          4.1
-   ``pclk``  TT      82     73.7        77.0        79.4        5.7          3.3
-   ``pclk``  FF      82     59.1        62.0        64.2        5.1          2.9
+   ``clk``   SS      15227  248.7       274.0       295.2       46.5         22.2
+   ``clk``   TT      15227  189.9       209.7       231.6       41.7         20.6
+   ``clk``   FF      15227  155.3       173.5       196.0       40.7         19.8
+   ``pclk``  SS      82     104.8       107.0       111.0       6.2          3.9
+   ``pclk``  TT      82     77.8        79.6        82.6        4.8          2.9
+   ``pclk``  FF      82     62.8        64.3        66.6        3.8          2.2
    ========  ======  =====  ==========  ==========  ==========  ===========  ==============
 
 The last column is the largest offset of a port register from the mean. The
-``shift`` mode gives the same figures, although its port registers also
-include the first and last flops of the scan chains (914 ``clk`` port
-registers against 885 in ``func``). The 14 macro clock pins are reached from
-265.5 to 285.9 ps at SS.
+``shift`` mode gives the same figures for ``clk``, although its port
+registers also include the first and last flops of the scan chains (912
+``clk`` port registers against 885 in ``func``). Its ``pclk`` port registers
+lie within 3.6 ps of the mean at SS. The 14 macro clock pins are reached from
+271.0 to 300.2 ps at SS.
 
 Every clock tree pin meets the specification's 60 ps slew limit at TT. The
-worst is 59.1 ps at the clock pin of ``u_fill.data[2860]``, and the worst
-input of a tree buffer is 52.4 ps at ``clkbuf_leaf_68_clk``.
-Sign-off's own slew check reads the 15,310 clock pins of the registers and
-the lockup latch, and it gives the same 59.1 ps at worst.
+worst is 49.5 ps at the input of ``eco_clock_split_1``, the copy of a trunk
+buffer with which the ECO stage split a slow tree net, and the worst register
+clock pin is 45.8 ps at ``u_fill.data[2810]``. Sign-off's own slew check
+reads the 15,310 clock pins of the registers and the lockup latch, and it
+gives the same 45.8 ps at worst.
 
 3.3 Resets
 ----------
@@ -297,9 +297,7 @@ Each input is timed with a ``BUFx2_ASAP7_75t_L`` driver and each output with
 a 5 fF load. The delays count from the mean clock arrival at the block
 registers (section 3.2), not from the clock pin. The table below gives the
 budgets of the constraints and the worst slack left at each interface in the
-functional mode at SS. The output slacks are those of signoff_7. The input
-slacks are those of signoff_6, because they were read in a timing session
-that has not been run on signoff_7.
+functional mode at SS, as sign-off read them in signoff_9.
 
 .. table:: Port budgets
 
@@ -307,9 +305,9 @@ that has not been run on signoff_7.
    Ports                Mode   Delay, max and min  Left inside      Worst input       Worst output
                                                                     slack (SS)        slack (SS)
    ===================  =====  ==================  ===============  ================  =================
-   ``core_*``           func   400 ps, 0 ps        570 ps           +129.0 ps         +236.6 ps
-   ``link_*``           func   650 ps, 0 ps        320 ps           +65.7 ps          +61.8 ps
-   ``apb_*``            func   5 ns, 0 ns          4.7 ns           +3,974 ps         +4,513 ps
+   ``core_*``           func   400 ps, 0 ps        570 ps           +83.8 ps          +319.4 ps
+   ``link_*``           func   650 ps, 0 ps        320 ps           +60.8 ps          +35.4 ps
+   ``apb_*``            func   5 ns, 0 ns          4.7 ns           +3,938 ps         +4,520 ps
    every port           shift  5 ns, 0 ns          4.97 / 4.7 ns    --                --
    ===================  =====  ==================  ===============  ================  =================
 
@@ -333,7 +331,7 @@ link output comes straight from a flop. ``core_req_ready``,
 output after their flop, and fall with the reset pin. ``apb_prdata`` and
 ``apb_pslverr`` are registered. The APB inputs reach decode logic before their
 first flop, within their 5 ns budget. All registers on port paths lie within
-20.4 ps of the mean arrival at SS in the ``func`` mode (signoff_7).
+22.2 ps of the mean arrival at SS in the ``func`` mode (signoff_9).
 
 
 5 Protocol rules
@@ -394,7 +392,7 @@ full in the section of *Glaze-PFC interface* that the table names.
      - Requests accepted before a core reset get no response.
      - 2
 
-The bench of signoff_7 holds the forward bound. In its run ``forward``,
+The bench of signoff_9 holds the forward bound. In its run ``forward``,
 consecutive responses of a line with no earlier forward pending came at most
 20 cycles apart.
 
@@ -405,9 +403,9 @@ consecutive responses of a line with no earlier forward pending came at most
 The flops shift from ``scan_in`` to ``scan_out`` in 16 chains while
 ``scan_en`` is 1, clocked by ``clk`` and ``pclk`` together. The chains were
 re-ordered along the clock tree before routing, and the table below gives
-them as signoff_7 has them.
+them as signoff_9 has them.
 
-.. table:: Scan chains (signoff_7)
+.. table:: Scan chains (signoff_9)
 
    ================================  ======================================================
    Figure                            Value
@@ -417,7 +415,7 @@ them as signoff_7 has them.
    scan flops                        15,305
    chains of 957 flops, inverting    0, 2, 4, 6, 7, 9, 11, 13, 15
    chains of 956 flops, true         1, 3, 5, 8, 10, 12, 14
-   lockup latches                    1 (``DLLx1_ASAP7_75t_L``), in chain 6
+   lockup latches                    1 (``DLLx1_ASAP7_75t_L``), in chain 3
    shift settings                    ``scan_en`` 1, ``test_mode`` 1, ``rst_n`` 1,
                                      ``presetn`` 1
    shift frequency                   100 MHz on both clocks, in phase
@@ -426,14 +424,14 @@ them as signoff_7 has them.
 
 Each scan flop passes its inverted output to the next. A chain therefore
 inverts once for each flop, and a chain of odd length returns its data
-inverted. Chain 6 starts with the ``pclk`` flops and passes to ``clk`` flops
+inverted. Chain 3 starts with the ``pclk`` flops and passes to ``clk`` flops
 once, through the lockup latch. Each ``scan_out`` bit is the AND of the last
 flop of its chain with ``scan_en``, and is 0 in functional use. The AND
 gate drives its ``scan_out`` port through a ``BUFx2_ASAP7_75t_L`` buffer.
-The reset synchronizer flops are on no chain. In signoff_7 the shift mode
-meets setup at SS with 3.97 ns to spare. Its worst hold slack is +3.7 ps at
-FF, from ``scan_in[9]`` to the first flop of chain 9, against +4.9 ps in the
-functional mode.
+The reset synchronizer flops are on no chain. In signoff_9 the shift mode
+meets setup at SS with 3.94 ns to spare. Its worst hold slack is +0.26 ps at
+FF, on the same path into the data macro of bank 6 as in the functional
+mode.
 
 
 7 Hand-off views
@@ -441,9 +439,9 @@ functional mode.
 
 ``make views`` writes the views below into ``build/views`` from the final
 database, and ``make signoff`` builds them as well. The views described here
-are those that signoff_7 built from its final database, after the ECO stage of
-run eco_9, the reroute stage of run reroute_1, the Vt swaps of run swap_3 and
-fill. Each view is read back once before the target ends. OpenROAD reads the
+are those that signoff_9 built from its final database, after the ECO stage of
+run eco_11, the reroute stage of run reroute_3, the slew stage of run slew_1,
+the Vt swaps of run swap_5 and fill. Each view is read back once before the target ends. OpenROAD reads the
 LEF and the Liberty models, KLayout the GDS and Yosys both netlists, and
 ``manifest.sha`` is written only after all of them pass. The Liberty models
 and the SDC files give times in ps and capacitances in fF, and the SPEF files
@@ -481,8 +479,8 @@ would be counted into each arc. They carry the clock tree as minimum and
 maximum clock tree paths, and must be timed with propagated clocks. With ideal
 clocks and several corners loaded, the installed OpenSTA takes the tree delay
 of the first model at all corners. Read back with propagated clocks and no
-load on the port, the clock to ``core_rsp_valid`` is 400.9 ps at SS, 294.7 ps
-at TT and 235.2 ps at FF in the views of signoff_7.
+load on the port, the clock to ``core_rsp_valid`` is 416.5 ps at SS, 306.8 ps
+at TT and 245.3 ps at FF in the views of signoff_9.
 
 The platform has one set of extraction rules, and the three SPEF files
 therefore hold the same wires. The SDC files are the constraints as OpenROAD
@@ -494,8 +492,11 @@ again at each corner, and at TT and FF it picks other ones.
 8 Not checked
 =============
 
-The views above were built from the final database of signoff_7, which
-passed sign-off. Sign-off's DRC ran its deck on 69 of the 345 windows of the
+The views above were built from the final database of signoff_9, which
+passed sign-off. The build of signoff_9 was started clean at 7c7227c and
+moved forward at the ECO, reroute and slew stages, with every earlier stage
+keeping its content stamp, so no single build of 8d49c33 ran from an empty
+folder to the end. Sign-off's DRC ran its deck on 69 of the 345 windows of the
 die, so the other windows were not checked. The SPEF and SDC files are
 checked only for presence, and the LEF only against the die size, its supply
 pins and the Liberty pins. No chip-level timing or IR analysis has been run
