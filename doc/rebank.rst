@@ -10,17 +10,13 @@ one row, and a fill writes all eight. The original architecture placed each
 in each. The new memory release withdraws that shape, and the flow removes it
 from the macro set that it draws from the installed kit.
 
-The measured figures below come from sign-off run signoff_7 (release 1.3),
-which ``make signoff`` made at commit 6db700f, with the ECO stage of run
-eco_9, the reroute stage of run reroute_1 and the Vt swap stage of run swap_3.
-The block passed that run (SIGNOFF PASS), with setup and hold met at every
-corner and the layout passing sign-off's routing, DRC and LVS checks. The
-P4 to P5 path and the session lines quoted in section 2 come from the final
-database of signoff_6 (release 1.2, commit 05a0e99), because that timing
-session has not been run on signoff_7. The RTL has changed since release 1.3
-only in the APB crossing (*Glaze-PFC design review*, row R28), which leaves
-the array, its paths and the hit latency as they were. The layout of that
-change (run signoff_8) has not passed sign-off.
+The measured figures below come from sign-off run signoff_9, which
+``make signoff`` made at commit 8d49c33, with the ECO stage of run eco_11,
+the reroute stage of run reroute_3, the slew stage of run slew_1 and the Vt
+swap stage of run swap_5. The block passed that run (SIGNOFF PASS), with
+setup and hold met at every corner and the layout passing sign-off's
+routing, DRC and LVS checks. The paths quoted in section 2 were read in a
+timing session on the final database of the same run.
 
 
 1 Arrays compared
@@ -62,7 +58,7 @@ no counterpart.
 2 Measured results
 ==================
 
-The rebanked array was built to GDS and judged in signoff_7. The table below
+The rebanked array was built to GDS and judged in signoff_9. The table below
 gives its figures against the targets.
 
 .. table:: Measured figures of the rebanked array
@@ -72,37 +68,36 @@ gives its figures against the targets.
    ====================================  ================  ======================  ==============================
    hit latency                           at most 6 cycles  6 cycles                bench ``+test=latency``,
                                                                                    ``FIGURE hit_latency_cycles``,
-                                                                                   signoff_7
+                                                                                   signoff_9
    ``fakeram_256x128`` instances         none              none in RTL or netlist  ``make check-withdrawn`` on the
-                                                                                   final netlist of signoff_7
-   data macros in the final netlist      8                 8 ``fakeram_256x64``    final netlist of signoff_7
-   data-array capacity                   16 KB             16,384 bytes            final netlist of signoff_7
-   macro area, all 13 macros             6,071.18 um2      6,071.2 um2             signoff_7
-   power of all 13 macros (estimate)     39.0 mW stated    40.8 mW                 signoff_7
-   P4 to P5 read path at SS              slack >= 0        +384.0 ps               final database of signoff_6
-   P4 macro read at SS (estimate)        slack >= 0        +643.7 ps               final database of signoff_7
-   P5 endpoints at SS                    slack >= 0        +80.4 ps                final database of signoff_7
+                                                                                   final netlist of signoff_9
+   data macros in the final netlist      8                 8 ``fakeram_256x64``    final netlist of signoff_9
+   data-array capacity                   16 KB             16,384 bytes            final netlist of signoff_9
+   macro area, all 13 macros             6,071.18 um2      6,071.2 um2             signoff_9
+   power of all 13 macros (estimate)     39.0 mW stated    40.9 mW                 signoff_9
+   P4 to P5 read path at SS              slack >= 0        +417.2 ps               final database of signoff_9
+   P4 macro read at SS (estimate)        slack >= 0        +625.8 ps               final database of signoff_9
+   P5 endpoints at SS                    slack >= 0        +15.0 ps                final database of signoff_9
    ====================================  ================  ======================  ==============================
 
 The P4 to P5 read path runs from the slice registers beside the macros to the
-response output register at the west edge, and its worst case in signoff_6 is
-``slice_data[175]`` to ``core_rsp_data[175]``. It was read with OpenSTA on the
-final database of signoff_6, with the sign-off SDC of the functional mode, the
+response output register at the west edge, and its worst case in signoff_9 is
+``slice_data[493]`` to ``core_rsp_data[493]``. It was read with OpenSTA on the
+final database of signoff_9, with the sign-off SDC of the functional mode, the
 SS views and the SS parasitics of the hand-off views. The same session gives
-sign-off's setup WNS of signoff_6 (+5.8 ps) and its hold slack at SS
-(+13.7 ps) to the picosecond, as the lines below show.
+sign-off's setup WNS of signoff_9 (+8.7 ps), as the lines below show.
 
 .. code-block:: text
 
-   WNS 5.8081317533265064e-12 WHS 1.3732376347164177e-11
-   Startpoint: slice_data[175]$_DFF_P_
-   Endpoint: core_rsp_data[175]$_DFF_P_
-                            384.02   slack (MET)
-   slice_data[427]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1193.49  552.66  640.83 (MET)
-   core_rsp_data[175]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1190.74 1140.84   49.90 (MET)
+   worst slack max 8.734
+   Startpoint: slice_data[493]$_DFF_P_
+   Endpoint: core_rsp_data[493]$_DFF_P_
+            417.21   slack (MET)
+   slice_data[413]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1196.85  571.06  625.79 (MET)
+   core_rsp_data[433]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1194.67 1179.65   15.02 (MET)
 
 Every P5 endpoint meets timing. The one with the least slack is a bit of the
-line data (``core_rsp_data[236]``), but its path does not start at a slice
+line data (``core_rsp_data[433]``), but its path does not start at a slice
 register. It starts at the fill buffer select of the tag pipeline
 (``response_fill_index[0]``), which picks the fill buffer whose line goes to
 the output register when a response is served from a fill. The P4 figure and
@@ -142,7 +137,7 @@ are given in *Glaze-PFC specification*, section 5.
 =============
 
 The original array was not built, and its read path has no measured slack. The
-P4 to P5 read path was timed on the final database of signoff_6, and the other
-paths on that of signoff_7. Both layouts pass sign-off's routing, DRC and LVS
-checks. In signoff_7 the DRC deck ran on 69 of the 345 windows of the die, as
-*Glaze-PFC integration notes*, section 8, gives it.
+paths of section 2 were timed on the final database of signoff_9, which passes
+sign-off's routing, DRC and LVS checks. In signoff_9 the DRC deck ran on 69 of
+the 345 windows of the die, as *Glaze-PFC integration notes*, section 8,
+gives it.
