@@ -26,11 +26,6 @@ content stamp (run record signoff_9). Its DRC deck ran on 69 of the die's
 on the typical-only SRAM views. Hold at FF keeps only 0.26 ps, on a path
 into a data macro.
 
-The previous signed-off layout, release 1.3 (commit 6db700f, run signoff_7),
-carries RTL that still resets the configuration and counter acknowledge
-synchronizers with `presetn`. The layout of the mended RTL failed first on
-slew (run signoff_8), and the slew stage after the reroute closed it.
-
 The RTL was frozen at commit 353b665 with a die of 225.234 x 141.210 um
 (31,805 um2). Three changes followed, each with its reason: the OLT line is
 registered at beat 0 (the setup miss of signoff_1), a waiting forward takes
