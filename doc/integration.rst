@@ -493,10 +493,9 @@ again at each corner, and at TT and FF it picks other ones.
 =============
 
 The views above were built from the final database of signoff_9, which
-passed sign-off. The build of signoff_9 was started clean at 7c7227c and
-moved forward at the ECO, reroute and slew stages, with every earlier stage
-keeping its content stamp, so no single build of 8d49c33 ran from an empty
-folder to the end. Sign-off's DRC ran its deck on 69 of the 345 windows of the
+passed sign-off. A second ``make signoff`` of the same commit from an empty
+build folder (run signoff_10) repeated the digest of every stage and every
+figure. Sign-off's DRC ran its deck on 69 of the 345 windows of the
 die, so the other windows were not checked. The SPEF and SDC files are
 checked only for presence, and the LEF only against the die size, its supply
 pins and the Liberty pins. No chip-level timing or IR analysis has been run

@@ -70,6 +70,7 @@ standard-cell area, without taps and macros.
    slew_1        slew            +1.8      0           +0.3        --        0      11,070
    swap_5        Vt swap         +8.7      0           +0.3        --        0      11,070
    signoff_9     sign-off        +8.7      0           +0.3        0         0      11,070
+   signoff_10    sign-off        +8.7      0           +0.3        0         0      11,070
    ============  ==============  ========  ==========  ==========  ========  =====  ==========
 
 A dash marks a figure that the run did not produce. The WNS of place_1 is the
@@ -113,3 +114,6 @@ signoff_8). slew_1, swap_5 and signoff_9 are the same build moved on to the
 slew stage (record signoff_9). slew_1 and swap_5 are read by the swap stage's
 extraction before and after its swap, and the DRC column of slew_1 gives the
 violations that the slew stage's router left. signoff_9 passed.
+signoff_10 is a second ``make signoff`` of the same commit from an empty
+build folder, which repeated every stage digest and every figure of
+signoff_9 (record signoff_9).

@@ -21,6 +21,14 @@ gives::
    swap           placement e500cee427fd24db wires 066758f10b7b93c1
    final          placement 26e41b1d9a7a6d7e wires 066758f10b7b93c1
 
+A second ``make signoff`` then ran in a fresh clone of 8d49c33 with an empty
+build folder, at the same thread counts (run signoff_10). It took 3 hours
+47 minutes from the kit to the last own check. Every stage printed the same
+placement and wire digests as rel_a, from synthesis to the final database,
+and sign-off wrote the same ``runs/signoff.csv``. Of the figures in
+sign-off's report only the simulation time differs. The clock report, the
+shift simulation and every other own check gave the same results.
+
 2 Cause
 =======
 
@@ -132,10 +140,7 @@ gave the results below.
 5 Not checked
 =============
 
-The build was started clean at 7c7227c and moved forward at the ECO stage
-(ab34c3a), the reroute stage (cc9ba5f) and the slew stage (0c90fbb). Each
-stage before the one that changed kept its content stamp, but no single
-build ran from an empty folder to the end at 8d49c33. Hold at FF keeps only
+Hold at FF keeps only
 0.26 ps, and no stage repairs hold after the ECO stage. The slew stage
 cuts a net once, and a net that two halves would not bring under the limit
 would still fail. Its detailed route is a route of the whole block's

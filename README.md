@@ -19,9 +19,10 @@ it, and the clock wires on M5 (vertical) and M6 (horizontal).
 
 The block is signed off. Run signoff_9, which `make signoff` made at commit
 8d49c33, gave SIGNOFF PASS with 27 checks passed, every own check of
-`make signoff` passed, and `signoff/pending` is empty. The run continued the
-build of signoff_8 from its new slew stage, and every earlier stage kept its
-content stamp (run record signoff_9). Its DRC deck ran on 69 of the die's
+`make signoff` passed, and `signoff/pending` is empty. A second
+`make signoff` of the same commit from an empty build folder (run
+signoff_10) repeated the digest of every stage and every figure (run record
+signoff_9). The DRC deck ran on 69 of the die's
 345 windows. Power, IR drop and the paths through the macros are estimates
 on the typical-only SRAM views. Hold at FF keeps only 0.26 ps, on a path
 into a data macro.
