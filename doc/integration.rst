@@ -277,8 +277,9 @@ given in the table below.
 ``core_req_ready`` and ``link_rsp_ready`` fall with ``rst_n`` and rise
 together two or three ``clk`` edges after it rises. ``apb_pready`` falls with
 ``presetn``. The APB registers reach the core within 6 ``pclk`` cycles after
-either reset rises. With ``test_mode`` at 1 the synchronizers are bypassed and
-both resets act directly. *Glaze-PFC interface*, section 2, gives the effect of
+either reset rises, or after ``clk`` starts again if it is stopped then. With
+``test_mode`` at 1 the synchronizers are bypassed and both resets act
+directly. *Glaze-PFC interface*, section 2, gives the effect of
 each reset alone.
 
 Outside a core reset, ``clk`` may be stopped at its low level, and ``pclk``
@@ -389,7 +390,8 @@ full in the section of *Glaze-PFC interface* that the table names.
        allow for that gap.
      - 4
    * - cores
-     - Requests accepted before a core reset get no response.
+     - Requests accepted before a core reset get no response after the
+       first ``clk`` edge after ``rst_n`` falls.
      - 2
 
 The bench of signoff_9 holds the forward bound. In its run ``forward``,
