@@ -320,12 +320,13 @@ into the cache.
    0x034   FILL_COUNT      RO      0            lines written into the cache
    ======  ==============  ======  ===========  ============================================
 
-An access holds ``apb_pready`` low for at most 8 ``pclk`` cycles while
-``clk`` runs. A write to CTRL, PF_DEPTH or RESERVE and a counter read need the
-core side, so while ``clk`` is stopped they wait until it runs again. A transfer
-whose setup phase falls while ``presetn`` or its synchronizer still holds the
-APB side in reset waits until ``apb_pready`` can rise, and those cycles are not
-counted in this limit.
+An access holds ``apb_pready`` low for at most 8 ``pclk`` cycles if ``clk``
+runs throughout it. A write to CTRL, PF_DEPTH or RESERVE and a counter read
+need the core side, so while ``clk`` is stopped they wait until it runs again,
+and they then complete within 11 ``pclk`` cycles after ``clk`` starts. A
+transfer whose setup phase falls while ``presetn`` or its synchronizer still
+holds the APB side in reset waits until ``apb_pready`` can rise, and those
+cycles are not counted in this limit.
 
 A write to CTRL, PF_DEPTH or RESERVE holds ``apb_pready`` low until the new
 value is in use in the core clock domain. Lookups that enter the pipeline after
